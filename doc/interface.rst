@@ -390,6 +390,21 @@ With ``p(r, c)`` the tile's value for one channel, the sample is
 and the bin's sum ``A`` of its four samples is divided by 65536 and rounded
 half to even to give the result, which always lies in -128 to 127.
 
+Latency and throughput
+----------------------
+
+On an idle engine with the box's tile resident, the slice makes its first tile
+read at most 16 cycles after the descriptor is accepted. A packet is released
+only when all 49 of its words are in the reorder buffer, so with ``res_tready``
+high the first beat of a legal box's packet leaves at most 236 cycles after its
+descriptor is accepted (195 more sample cycles after the first read, and at most
+25 cycles from the last read to the port). An illegal box's packet leaves at
+most 40 cycles after its descriptor, when no older packet is pending.
+
+With levels issued in rotation, tiles resident and ``res_tready`` high, the
+engine sustains one box every 49 cycles, and consecutive packets leave with no
+idle cycle between them.
+
 Ordering and shared resources
 -----------------------------
 

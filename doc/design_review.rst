@@ -1,0 +1,189 @@
+Design review
+=============
+
+The architecture was reviewed before any design work by engineers who had no
+part in it and who had only the requirements and the architecture plan. They
+worked concrete cases through it and kept only the faults that they could show.
+The first review found rows 1 to 11. A second review of the fixed architecture
+found rows 12 to 16,
+which "Crop engine interface" settles. The review also rechecked the revised
+floorplan's port budgets, the tile banking and bank addressing, the 512-beat
+fill, the 138-bit queue entry, the reorder slot sizing, the SRAM derate and the
+latency count, and found nothing against them.
+
+The last column says whether the fix is shown to hold in the design, and by
+which run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 16 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - One credit count at the descriptor port guarded four fixed level FIFOs
+       of 8 entries. Eleven level-0 boxes in a row while slice 0 is busy are
+       all accepted, the last three overflow the level-0 FIFO and are lost,
+       and the arrival-order FIFO then waits for results that never come. A
+       credit of 8 instead would let one level block all.
+     - serious
+     - One pool of 32 entries shared by all levels, with a free list and a
+       linked list for each level. The port holds 32 credits, one for each
+       entry.
+     - testbench run ``pool``, pool model
+     - to be run
+   * - 2
+     - The slice admitted fills but could not see the boxes queued for its
+       tiles in the dispatch partition or in flight on the spine. A fill into
+       a buffer that five queued boxes still need overwrites their tile, and
+       they wait for ever or read a mixed tile.
+     - serious
+     - The dispatch partition owns the tile directory. A box holds a reference
+       from binding to its last tile read, a fill is granted only at zero
+       references, and fill requests travel in order with the descriptors.
+     - testbench run ``fill_during_crop``, directory model
+     - to be run
+   * - 3
+     - Boxes were matched to tiles by image tag alone, but one image spans
+       several tiles of a level. With ping holding columns 0 to 31 and pong
+       loading 32 to 63, a box at columns 40 to 60 matches ping and fails
+       outside the tile.
+     - serious
+     - A box binds on tag and on containment of every sampled position, and
+       the box command carries the buffer index. A box larger than a tile
+       after scaling is illegal and found at assignment.
+     - testbench runs ``fill_during_crop`` and ``illegal``
+     - to be run
+   * - 4
+     - Result words already on the way reached a reorder bank in the middle of
+       a packet. In the rotation workload one or two words a round hit a
+       single-port bank that reads every cycle, so they are lost, or stalling
+       costs (196 + 2) / 4 = 49.5 cycles a box.
+     - serious
+     - Result words travel on credit into a 4-word landing buffer beside each
+       level bank, and the slice's 16-entry result FIFO absorbs the rest of the
+       packet time.
+     - testbench run ``workload`` (49.0 cycles a box, every word checked),
+       reorder model
+     - to be run
+   * - 5
+     - A core reset in the middle of a tile corrupted it. After 300 of 512
+       beats and a short ``rst_n``, the SoC resumes at beat 300, the engine
+       takes it as beat 0 and marks a tile with stale rows resident.
+     - serious
+     - A first-beat flag in ``fill_user``. After ``rst_n`` beats are dropped
+       until a first beat, and a tile cut by the reset is lost.
+     - testbench run ``core_reset``
+     - to be run
+   * - 6
+     - Counters on ``lite_clk`` missed core events. With aligned edges
+       ``lite_clk`` samples only every second core edge, so a box accepted on
+       an odd edge is never counted.
+     - moderate
+     - Counters count in the core domain and are read through a copy loaded
+       on the core cycles aligned with ``lite_clk``.
+     - testbench run ``registers``
+     - to be run
+   * - 7
+     - The slice's ring of macros did not fit in 245 x 118 um. A macro has all
+       its signal pins on one 42 um side and may not be rotated, so twelve or
+       more macros in a row leave under 11 um for each pin channel against 34
+       to 69 um needed.
+     - serious
+     - Each parity bank is a 2 x 2 block, two columns of macros facing each
+       other across a pin channel of about 10 um, and the four blocks stand
+       along the outer edge.
+     - slice floorplan and placement run
+     - to be run
+   * - 8
+     - Two reorder macros across the 56 um dispatch strip made a 168 um stack
+       that covered the spine's entry on its west edge, leaving about 720
+       usable tracks for 1,060 signals.
+     - serious
+     - Two 2 x 2 groups, levels 0 and 1 north of the spine and levels 2 and 3
+       south of it, with the middle of the west edge free for pins and one more
+       stage for the south group's read data.
+     - dispatch floorplan and placement run, top placement run
+     - to be run
+   * - 9
+     - A fill request raised at the FIFO's head cost about 5 cycles a tile.
+       ``fill_ready`` dropped for 5 cycles at each tile boundary, which gives
+       517 cycles a tile and 44.4 GB/s.
+     - serious
+     - The request is raised when a tile's first beat enters a 16-beat FIFO,
+       which covers the round trip, so back-to-back tiles into free buffers
+       load at one beat a cycle.
+     - testbench run ``fill_rate``
+     - to be run
+   * - 10
+     - A held fill stops the shared fill port for all slices. A level-0 fill
+       held for about 1,960 cycles leaves three slices idle.
+     - moderate
+     - The register block shows each buffer's state so that software aims fills
+       at free buffers. The specification states that a held fill stops fills
+       for every level. Row 15 adds the close bits.
+     - testbench runs ``registers`` and ``fill_during_crop``
+     - to be run
+   * - 11
+     - The north-east pocket had no room. It offered at most 56 x 11 um for
+       162 output registers and a six-beat skid buffer, and all result pins
+       had under 11 um of edge.
+     - moderate
+     - The skid buffer moves into the dispatch partition's north end. The
+       dispatch strip ends below a pocket of about 63 x 30 um that holds only
+       the port registers, and the result pins spread over its east edge.
+     - top placement run
+     - to be run
+   * - 12
+     - Younger boxes of a level bind both tile buffers while the oldest box of
+       that level waits for a third tile. Boxes of a level are computed in
+       order, so their references never clear and the engine hangs.
+     - serious
+     - Boxes of a level bind in arrival order. A box binds only when every
+       older box of its level is bound. A tile replaced meanwhile must be
+       loaded again.
+     - testbench run ``fill_during_crop``, directory model
+     - to be run
+   * - 13
+     - The release decision waited for ``res_tready``. A consumer that waits
+       for ``res_tvalid`` before it raises ready, as AXI4-Stream allows,
+       hangs the stream.
+     - serious
+     - The release decision uses a registered flag that the output buffer has
+       room. The flag is high whenever the buffer is empty, and the buffer
+       holds every read in flight.
+     - testbench run ``backpressure``
+     - to be run
+   * - 14
+     - Boxes that wait for a tile being loaded bind only once it is resident.
+       Before then the buffer has no references, so another fill can replace
+       the tile and the waiting boxes never find it.
+     - serious
+     - A box can bind, and take its reference, to a loading buffer whose tag
+       and origin match. It is issued once the buffer is resident.
+     - testbench run ``fill_during_crop``, directory model
+     - to be run
+   * - 15
+     - A fill held for one level stops the fill port, and with it the tile that
+       the oldest box needs. The held fill waits for references that the
+       stalled boxes keep, so the engine hangs.
+     - serious
+     - A close bit for each buffer (``TILE_CLOSE``) stops new bindings.
+       Software closes the buffer, waits for zero references, then sends the
+       tile, so a fill is never held.
+     - testbench run ``fill_during_crop``, directory model
+     - to be run
+   * - 16
+     - After a core reset cuts a packet, the SoC resends the interrupted box
+       with the same sequence number, and the consumer joins the cut packet
+       and the new one into one packet.
+     - serious
+     - ``res_tuser`` gains a first-beat bit (bit 32) and an error bit (bit 33)
+       and is 34 bits wide. The consumer discards an unfinished packet when it
+       sees a first beat.
+     - testbench run ``core_reset``
+     - to be run

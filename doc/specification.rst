@@ -1,0 +1,617 @@
+Crop engine specification
+=========================
+
+The crop engine takes region boxes from the SoC's object detector, assigns each
+box to one of four pyramid levels by its area, and crops a 7 x 7-bin,
+16-channel INT8 feature patch for it by bilinear interpolation from a resident
+32 x 32-position tile of that level. Results leave on a 128-bit AXI4-Stream
+port in the order in which the boxes arrived. We build it on ASAP7 at 1.40 GHz
+as a two-level hierarchy. The top level ``crop_engine`` holds four hardened
+copies of ``level_slice`` (``u_slice0`` to ``u_slice3``, one for each level)
+and one hardened ``dispatch_reorder`` partition (``u_dispatch``).
+
+Ports, registers, data formats, arithmetic, ordering rules and resets are
+defined in "Crop engine interface", which governs where this document is less
+precise. Sizes here assume ``CHANNELS`` = 16.
+
+Normal operation
+----------------
+
+A box passes through the engine in these steps.
+
+#. **Descriptor.** The SoC sends a 96-bit descriptor with the box corners in
+   input pixels, an image tag and a sequence number. The top registers it at
+   the west edge and sends it east along the spine to the dispatch partition.
+   ``desc_ready`` comes from a count of 32 credits at the port, because the box
+   queue is several cycles away.
+#. **Level assignment.** The dispatch partition forms the area
+   (x1 - x0)(y1 - y0) in a two-stage multiplier, compares it with the three
+   thresholds to pick the level, and shifts the coordinates to that level's
+   stride. Because boxes are assigned by size, each spans roughly 7 to 28
+   feature positions on its level and fits one tile.
+#. **Box queue.** A single pool of 32 entries of 138 bits, in three
+   ``fakeram_32x46``, serves all levels. A free list and a linked list for each
+   level (next pointers, heads and tails in flops) keep the order. Any level
+   can use any free entry, so the port's 32 credits match the memory exactly,
+   and a level that waits blocks no other while entries are free. A bypass
+   skips the memory when the level's list is empty and its slice can take the
+   box.
+#. **Tile directory.** The dispatch partition alone owns the eight tile
+   buffers, two for each level. For each buffer it keeps the state (empty,
+   loading, resident), tag, origin, close bit and reference count. A box binds
+   to a loading or resident buffer of its level whose close bit is clear, whose
+   tag matches and whose tile contains every position that its samples touch.
+   It binds at assignment, or later in the queue when an older box of its
+   level is still unbound. It holds a reference on that buffer until its slice
+   reports the last tile read.
+#. **Issue.** A bound box is issued when its buffer is resident and a reorder
+   slot of its level is free, and the slot is allocated then. The box command
+   carries the local coordinates and the buffer index. Commands are sent ahead,
+   so each slice holds a pending box behind the one it is running and starts
+   the next box with no idle cycle.
+#. **Slice.** The sample-point generator makes one sample point a cycle, four
+   for each of the 49 bins, so a box takes 196 cycles. Each sample reads its
+   four neighbours from the four parity banks in one cycle. The macro outputs
+   are registered beside the macros, and a tile select and a 4 x 4 swap by row
+   and column parity put the neighbours in fixed order. A 16-lane interpolator
+   weights them, and the bin accumulator sums the bin's four samples and
+   requantizes the sum to INT8 with round-half-even. Each bin gives one
+   128-bit result word into a 16-entry result FIFO.
+#. **Result landing.** The slice sends result words on credit into a 4-word
+   landing buffer beside its level bank, so words in flight never meet a bank
+   that is streaming a packet. A bank that streams a packet reads every cycle
+   for 49 cycles and takes no write, and about 13 words wait meanwhile in the
+   landing buffer and the slice's result FIFO while the interpolator runs on.
+#. **Reorder buffer.** Each level bank holds five box slots of 49 words. A
+   slice completes its own boxes in order, so each level bank is a FIFO of
+   results. A 64-entry arrival-order FIFO of levels says which bank releases
+   next. The release decision takes one cycle. It goes from a complete head
+   entry and the skid buffer's registered room flag to the read enable of that
+   entry's bank. The next packet's decision is made during the current
+   packet, so packets leave with no idle cycle between them.
+#. **Stream.** The stream output and its skid buffer sit at the dispatch
+   partition's north end and feed a two-entry register slice in the top's
+   north-east pocket, which drives the port. The room flag is high whenever the
+   skid buffer is empty, and the skid buffer holds every read in flight, so the
+   release never waits for the consumer and
+   ``res_tvalid`` never waits for ``res_tready``.
+
+Tiles arrive on the 256-bit fill port. A beat carries two horizontally adjacent
+positions, and a tile is 512 beats. The top takes the beats into a 16-beat
+FIFO, and the tile's first beat raises a fill request that travels east in
+order with the descriptors. The directory grants it when the buffer has no
+references and is not loading. The FIFO then drains along the spine into the
+slice of that level, through a clock-gated branch for each slice. The slice
+writes two banks (four macros) of the tile being loaded while it reads the
+other tile, and reports the last beat written, which makes the buffer
+resident. The FIFO covers the round trip of the request, so back-to-back tiles
+into free buffers load at one beat a cycle.
+
+Units
+-----
+
+.. list-table:: Levels and macros
+   :header-rows: 1
+
+   * - Level
+     - Instances (estimate)
+     - Macros
+     - Copies
+   * - ``level_slice``
+     - 62,000
+     - 16 ``fakeram_256x64``
+     - 4
+   * - ``dispatch_reorder``
+     - 35,000
+     - 8 ``fakeram_256x64``, 3 ``fakeram_32x46``
+     - 1
+   * - ``crop_engine`` own logic
+     - 25,000
+     - none
+     - 1
+   * - Total
+     - 308,000
+     - 64 + 8 + 3 = 75
+     -
+
+Every macro is reached only through its wrapper (``sram_256x64``,
+``sram_32x46``). ``CHANNELS`` may lie between 8 and 16 and is planned at 16. It
+is set after the first synthesis to come nearest 62,000 slice cells. At 8
+channels the interpolator and the bank words halve and about two fifths of the
+slice's instances go.
+
+Top logic
+~~~~~~~~~
+
+- Port registers on every top-level port, placed at the die edge.
+- Fill distribution: the fill input registers, the 16-beat FIFO and a
+  pipelined 256-bit broadcast along the spine with a clock-gated branch for each
+  slice. After ``rst_n``, beats are dropped until a first beat arrives.
+- Descriptor and box-command pipelines along the spine, and the credit count
+  behind ``desc_ready``.
+- Result collection: two pipeline stages on each slice's result bus on its way
+  to the dispatch partition, and the two-entry register slice of the result
+  stream port in the north-east pocket.
+- The register block on ``lite_clk``. Configuration crosses to the core domain
+  as synchronous, quasi-static signals. Event counters count in the core
+  domain, because a one-cycle core event can fall between ``lite_clk`` edges,
+  and are read through a copy loaded on the core cycles aligned with
+  ``lite_clk``.
+- Reset synchronizers for ``rst_n`` and ``lite_rst_n``, two flops each.
+
+``dispatch_reorder``
+~~~~~~~~~~~~~~~~~~~~
+
+- Level assigner with its two-stage area multiplier.
+- Box queue: 32 entries of 138 bits in three ``fakeram_32x46``, with the free
+  list and the level lists in flops.
+- Tile directory for the eight buffers, with the fill-request queue and grant.
+- Issue logic, one box command for each slice.
+- Four landing buffers of four words.
+- Reorder buffer: eight ``fakeram_256x64``, two (128 bits) for each level bank,
+  five slots of 49 words in each (245 of 256 words), 20 box results in all.
+- The 64-entry arrival-order FIFO and the release logic.
+- Stream output and skid buffer at the north end.
+
+``level_slice``
+~~~~~~~~~~~~~~~
+
+- Tile buffers: two tiles (ping and pong) of 32 x 32 positions of 128 bits.
+  Each tile has four parity banks (row parity, column parity) of 256 x 128
+  bits, and each bank is two ``fakeram_256x64``, so 16 macros. A bank address
+  is {row[4:1], col[4:1]}.
+- Sample-point generator. The sample step and the next box's setup are computed
+  while the current box runs.
+- Bank read and neighbour swap: four bank addresses a cycle, output registers
+  beside the macros, tile select and 4 x 4 swap.
+- Interpolator: 16 lanes, each forming
+  w00 p00 + w01 p01 + w10 p10 + w11 p11 from INT8 values and unsigned
+  fractional weights, over two multiply stages and one adder stage.
+- Bin accumulator and requantizer.
+- Result FIFO of 16 entries of 128 bits.
+
+Clocking
+--------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Serves
+   * - ``clk``
+     - 714 ps (1.40 GHz)
+     - Everything but the register block
+   * - ``lite_clk``
+     - 1428 ps
+     - The register block only
+   * - Both, in mode ``shift``
+     - 10 ns
+     - Scan shift
+
+- The core clock is set so that the 256-bit fill port (32 bytes x 1.40 GHz
+  = 44.8 GB/s) takes the full rate of the SoC's 64-bit LPDDR5-5600 interface
+  (5600 MT/s x 8 bytes).
+- ``lite_clk`` is ``clk`` divided by two in the SoC, with rising edges
+  aligned. We therefore time the two as one synchronous pair and use no
+  synchronizer between them. The ``lite_clk`` tree is balanced to ``clk`` at
+  the register block.
+- The ``clk`` trunk runs along the spine to each partition's clock pin and to
+  the top's register groups. Top registers that talk to a partition are
+  balanced to that partition's internal insertion delay, read from its timing
+  view.
+- Inside each slice the macros are clocked about 50 ps ahead of the slice's
+  flops by a designed clock offset. A macro input needs 50 ps of hold, and
+  about 1,200 macro inputs in a slice (74 inputs on each of 16 macros) are
+  driven by registers beside the macro, which would need up to five hold
+  buffers each. The early macro clock removes that hold requirement. The
+  registered address and data paths into the macros can afford the 50 ps of
+  setup that they lose, and the read path, which starts at the macro's clock,
+  gains it.
+- In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are held
+  at 1, and the functional ports carry no budget.
+
+Budgets
+-------
+
+Throughput
+~~~~~~~~~~
+
+A slice finishes a box every 196 cycles (49 bins x 4 samples). Four slices
+with balanced levels and resident tiles finish four boxes in 196 cycles, which
+is 49 cycles a box. Each box gives 49 result beats, so the result stream is
+fully loaded at that rate, and any idle cycle between packets or any bank stall
+costs throughput. The target is therefore 49.0 cycles per box. The testbench
+run ``workload`` measures it in steady state, with levels issued in rotation
+and tiles resident, and prints ``FIGURE cycles_per_box N``.
+
+Latency
+~~~~~~~
+
+An accepted box must reach its slice's first tile read within 16 cycles when
+nothing contends. We spend 15, and the count depends on the queue bypass.
+
+.. list-table:: Cycles from an accepted descriptor to the first tile read
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Port register
+     - 1
+   * - Spine
+     - 1
+   * - Dispatch input register
+     - 1
+   * - Area multiply
+     - 2
+   * - Level and scaling
+     - 1
+   * - Tile binding
+     - 1
+   * - Box-command register (local coordinates)
+     - 1
+   * - Spine
+     - 1
+   * - Slice input register
+     - 1
+   * - Sample step
+     - 2
+   * - First sample point
+     - 1
+   * - Bank addresses
+     - 1
+   * - Read enable at the macro
+     - 1
+   * - Total
+     - 15
+
+The first tile read cannot be seen at the ports, so the testbench asserts a
+bound of 40 cycles at the ports instead. A packet is released only when its
+reorder slot holds all 49 words, so the bound counts from the end of the box's
+196 sample cycles. With the engine idle, the tile resident and ``res_tready``
+high, the first beat of the packet leaves within 196 + 40 = 236 cycles of the
+descriptor's acceptance. The 40 cycles cover the 16 to the first tile read and
+the pipeline from the last tile read through the interpolator, the result bus
+and the reorder buffer to the port.
+
+Timing
+~~~~~~
+
+Setup is met at SS, 0.63 V, 100 C and hold at SS and FF.
+
+.. list-table:: Timing budget
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Clock uncertainty
+     - 21 ps setup, 8 ps hold
+   * - Derate on cells and nets
+     - 5%, early and late
+   * - Logic per stage
+     - about 600 ps
+   * - SRAM clock to output
+     - 218 ps typical, 240 ps with a 10% derate
+   * - SRAM input setup and hold
+     - 50 ps each
+   * - SLVT cells
+     - at most 32%
+   * - Setup slack after placement, slow corner, with scan flops, clock
+       gates, derate and uncertainty
+     - no worse than -36 ps (5% of the period) before routing starts
+
+The logic per stage follows from 714 - 21 = 693 ps, which a 5% derate brings to
+693 / 1.05 = 660 ps of path delay. The launching flop's clock to output and the
+capturing flop's setup take about 60 ps at the slow corner, which leaves about
+600 ps. A 16 x 16 multiply therefore takes two stages. The SRAM model is
+typical only, so it carries a 10% derate, and every figure that rests on it is
+an estimate. With 240 ps spent in the macro, its outputs go straight into
+registers beside it. Every partition port is registered inside the partition
+near its pin, and no top-level path spans more than about 300 um.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table:: Input and output delay at the top-level ports
+   :header-rows: 1
+
+   * - Interface
+     - Delay outside
+     - Left inside (period - delay - 21 ps)
+   * - Descriptor
+     - 300 ps
+     - 393 ps
+   * - Fill
+     - 285 ps (revised floorplan 357 ps)
+     - 408 ps (336 ps)
+   * - Result stream
+     - 285 ps (revised floorplan 393 ps)
+     - 408 ps (300 ps)
+   * - AXI4-Lite
+     - 714 ps of the 1428 ps ``lite_clk``
+     - 693 ps
+
+The first revision is constrained with the revised floorplan's budgets for the
+fill port and the result stream. They are stricter than 285 ps, so the first
+revision's layout already meets them and the change order touches no
+constraint of those paths.
+
+Cells and area
+~~~~~~~~~~~~~~
+
+We estimate about 0.14 um2 a cell plus 10% for scan, which is 0.154 um2 a cell.
+Utilization is the standard-cell area (taps and scan flops included, before
+clock tree and repair) over the area of the placement rows, measured by our own
+script at the floorplan. All figures below are estimates.
+
+.. list-table:: Macro sizes
+   :header-rows: 1
+
+   * - Macro
+     - Size
+     - Area
+     - Signal pins
+   * - ``fakeram_256x64``
+     - 16.72 x 42.00 um
+     - 702.24 um2
+     - 139, on one 42 um side
+   * - ``fakeram_32x46``
+     - 6.08 x 11.20 um
+     - 68.10 um2
+     - 100, on one 11.2 um side
+
+.. list-table:: Area of each level
+   :header-rows: 1
+
+   * - Level
+     - Cell area
+     - Row area at target
+     - Macro area
+     - Outline
+     - Left for halos and keep-outs
+   * - ``level_slice``
+     - 62,000 x 0.154 = 9,548 um2
+     - 9,548 / 0.63 = 15,156 um2
+     - 16 x 702.24 = 11,236 um2
+     - 245 x 118 = 28,910 um2
+     - 2,518 um2 (9%)
+   * - ``dispatch_reorder``
+     - 35,000 x 0.154 = 5,390 um2
+     - 5,390 / 0.62 = 8,694 um2
+     - 8 x 702.24 + 3 x 68.10 = 5,822 um2
+     - 63 x 250 = 15,750 um2
+     - 1,234 um2 (8%)
+   * - ``crop_engine`` own logic
+     - 25,000 x 0.154 = 3,850 um2
+     - spine, channels, pocket
+     -
+     -
+     -
+
+The die is about 590 x 296 um (174,640 um2, ratio 1.99). Across, it holds two
+slices, two channels of 12 um and the dispatch strip, which is
+2 x 245 + 2 x 12 + 63 = 577 um. Down, it holds two slices and the spine, which
+is 2 x 118 + 50 = 286 um. The remaining 13 um and 10 um are margin at the
+edges for the port registers. The top's own cells take little of the spine,
+whose height is set by routing.
+
+Routing
+~~~~~~~
+
+- Partitions route and take supply on M1 to M6 only.
+- The top routes on M1 to M7. Over a partition it has only M7, which is
+  vertical, so every east-west top route runs in the spine or a channel.
+- The SoC reserves a third of the M7 tracks for its own routes across the
+  block. We block them as M7 routing blockages of 20 tracks in every 60 across
+  the whole die, which at the 64 nm pitch is 1.28 um in every 3.84 um.
+- M8 and M9 carry power only.
+- The macros block M1 to M4, so M5 and M6 pass over them inside a partition.
+
+The spine's height comes from its busiest cross-section, west of the dispatch
+partition.
+
+.. list-table:: Signals west of the dispatch partition
+   :header-rows: 1
+
+   * - Group
+     - Signals
+   * - Result buses, 4 x (128 data, valid, credit)
+     - 520
+   * - Box commands, 4 x (69 data, valid, taken, read done, read buffer, fill done)
+     - 296
+   * - Descriptors and fill requests (96 data, valid, fill flag, 3 credit, grant)
+     - 102
+   * - Configuration (three 32-bit thresholds, 12 bits of shifts, 8 close bits)
+     - 116
+   * - Directory state, references and status
+     - 66
+   * - Total
+     - 1,100
+
+M2, M4 and M6 draw about 64 horizontal tracks per micron (pitches of 36, 48
+and 64 nm), of which about half, 32 per micron, are usable. The busiest
+cross-section needs 1,100 / 32 = 34 um, and we make the spine about 50 um high,
+which leaves about 30% of its tracks spare.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+.. list-table:: Power at the typical corner (estimate)
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - 72 ``fakeram_256x64`` at 3 mW
+     - 216 mW
+   * - 3 ``fakeram_32x46`` at 1 mW
+     - 3 mW
+   * - Logic and clock trees
+     - about 380 mW
+   * - Total
+     - about 600 mW
+
+Every macro counts as active at that power on top of its Liberty power. The
+static drop of 3% on each rail is shared between the levels, because their
+drops add. Each partition may drop 1.5% from its M6 pins, and the top grid
+1.5% from its M9 straps. Inside a partition the grid has M1 and M2
+rails and M5 and M6 straps, and the M5 straps over the macros reach their M4
+supply pins. The top adds M7, M8 and M9 over everything, and its M7 straps stay
+out of the reserved tracks.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle, long side east-west. The slices stand in two rows
+on either side of the spine, and the dispatch partition is a strip on the east
+edge.
+
+::
+
+    north             revised result pins: north edge, east half, above the pocket
+   +-------------------------+--+-------------------------+--+-----------+
+   | u_slice0  level 0  MX   |  | u_slice1  level 1  MX   |  | NE pocket |  result
+   | [bank][bank][bank][bank]|  | [bank][bank][bank][bank]|  |  63 x 30  |  pins,
+   |                         |  |                         |  +-----------+  first
+   |    ports, clock pin     |  |    ports, clock pin     |  | ROB 0, 1  |  revision
+   +-------------------------+  +-------------------------+  |           |
+   desc, fill ->     spine: top logic, clk trunk, about 50 um  | spine pins|
+   +-------------------------+  +-------------------------+  |           |
+   |    ports, clock pin     |  |    ports, clock pin     |  | ROB 2, 3  |
+   |                         |  |                         |  |           |
+   | [bank][bank][bank][bank]|  | [bank][bank][bank][bank]|  | u_dispatch|
+   | u_slice2  level 2  R0   |  | u_slice3  level 3  R0   |  |  63 x 250 |
+   +-------------------------+--+-------------------------+--+-----------+
+    south                  AXI4-Lite, lite_clk, scan
+
+Slices are 245 x 118 um and the two channels between the columns are 12 um
+wide.
+
+- The spine runs east-west between the slice rows from the west ports to the
+  dispatch partition. It is the top logic's own placement region, not a plain
+  channel. Every channel between partitions is at most 12 um wide.
+- Slices are placed in R0 below the spine and mirrored (MX) above it, so every
+  slice faces the spine with its ports, and its clock pin lies at the centre of
+  that edge.
+- All 139 signal pins of a ``fakeram_256x64`` lie on one 42 um side. Inside a
+  slice each parity bank (both tiles) is therefore a 2 x 2 block of two columns
+  of two macros, MY and R0, whose pins face each other across a pin channel of
+  about 10 um. A block is 2 x 16.72 + 10 = 43.4 um wide and 2 x 42 = 84 um
+  high. The four blocks stand along the outer edge and take about 175 of the
+  245 um. The swap and the interpolator sit in the 34 um band between the
+  blocks and the spine edge and in the gaps between blocks.
+- The dispatch strip lies below a top-logic pocket of about 63 x 30 um at the
+  north-east corner. Its reorder macros form two 2 x 2 groups of the same
+  shape, levels 0 and 1 north of the spine's height and levels 2 and 3 south of
+  it. In the 250 um strip the groups leave 250 - 2 x 84 = 82 um in the middle
+  of its west edge for the spine's pins, about 1,100 of them. Every other track
+  of M4 and M6 over that length gives about 1,490 pin sites. The south group's
+  read data takes one more pipeline stage north to the stream output, and the
+  skid buffer counts it.
+- Macros are placed in R0 or MY, so their pins face the logic on M4. No macro
+  is rotated.
+- ``clk`` and ``rst_n`` enter at the centre of the spine on the west edge, and
+  the descriptor and fill pins sit beside them in the spine's height. The
+  AXI4-Lite, ``lite_clk``, ``lite_rst_n`` and scan pins sit on the south edge
+  under the channel between ``u_slice2`` and ``u_slice3``. In the first
+  revision the result stream pins sit on the east edge beside the north-east
+  pocket.
+- The north-east pocket holds only the result stream's port registers and
+  buffers.
+
+Test and scan
+-------------
+
+- Full scan with muxed-D scan flops. The ASAP7 scan flop (SDFH) has only a QN
+  output, so every chain inverts between flops, and the scan shift simulation
+  accounts for it.
+- ASAP7 has no scan flop with an asynchronous reset, so every flop resets
+  synchronously.
+- Clock gating throughout, with the kit's integrated clock gate behind the
+  ``clock_gate`` wrapper. Its test enable is tied to ``scan_en``, so every
+  gated clock runs during shift.
+- Each level has eight chains, inserted after synthesis. Its RTL declares
+  ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]``.
+- At the top, chain k runs from ``scan_in[k]`` through the top's own segment
+  and then through chain k of each partition from west to east, to
+  ``scan_out[k]``. A lockup latch sits at each partition exit, because the
+  levels' clock insertion delays differ.
+- The ``lite_clk`` flops form their own segment behind a lockup latch.
+
+Resets and errors
+-----------------
+
+The normative text is the Resets section of "Crop engine interface". In short,
+``rst_n`` alone clears the core (box queue, tile directory, slices, reorder
+buffer, fill distribution and counters), and ``desc_ready``, ``fill_ready`` and
+``res_tvalid`` stay low while it lasts. Every tile buffer reads empty
+afterwards, and a tile cut by the reset is sent again from its first beat. A
+packet cut by the reset ends without ``res_tlast``, and the next packet starts
+with the first-beat bit of ``res_tuser`` set. The consumer then discards the
+unfinished packet, even when the SoC resends the same box with the same
+sequence number. ``lite_rst_n`` alone
+returns the registers to their reset values, which the core uses from then on,
+and the core keeps running. No port accepts a transfer while the logic behind
+it is in reset.
+
+Illegal and colliding requests have stated outcomes.
+
+- An empty or inverted box, or one larger than a tile after scaling, is found
+  at level assignment. It takes its place in arrival order and gives a one-beat
+  packet with the error bit set.
+- A box that no tile contains waits unbound, and the later boxes of its level
+  wait behind it. Other levels go on until their reorder slots are full.
+- A fill request for a buffer with references is held, and it stops the fill
+  port for every level until the references are released.
+- Fill framing errors are counted, and AXI4-Lite accesses outside the map get
+  SLVERR.
+
+Two rules of the tile directory exist to avoid deadlock.
+
+- **In-order binding.** Boxes of one level bind in arrival order. A box binds
+  only when every older box of its level is bound. Without this, younger boxes
+  could take references on both buffers of a level while the oldest box waits
+  for a third tile. Boxes of a level are computed in order, so those
+  references would never clear. A box can also bind, and take its
+  reference, to a loading buffer whose tag and origin match, and it is issued
+  once the buffer is resident.
+  Boxes that wait for a tile in flight therefore hold it before another fill
+  can replace it. A tile replaced while boxes still need it must be loaded
+  again.
+- **TILE_CLOSE.** Each buffer has a close bit that stops new bindings. To
+  replace a tile, software sets the bit, waits until ``BUFFER_STATE`` shows no
+  references, sends the tile and clears the bit once the buffer reads loading
+  or resident. The fill is then granted at once and never holds the fill port,
+  which could otherwise keep out the tile that the oldest box of another level
+  needs.
+
+Revised floorplan
+-----------------
+
+The SoC's floorplan revision moves the crop consumer, and both revisions are
+delivered. In the revised one the result stream pins move to the east half of
+the north edge, above the north-east pocket, with an input and output delay of
+393 ps, and the fill port's delay rises to 357 ps.
+
+- The RTL is unchanged. The change is an ECO script on the first revision's
+  routed database, proved equivalent to the frozen RTL and signed off again.
+- The clock tree is frozen. No clock cell is added, moved or resized, and any
+  moved port flop stays on its leaf.
+- The slices are untouched.
+- At most 2% of the top and dispatch instances, about 1,200 of 60,000, are
+  added or moved, shown by a count of changed cells and a comparison of the
+  clock cells.
+
+Both revisions are designed in from the first floorplan. The port registers in
+the pocket reach both the east-edge pins and the north edge above the pocket,
+and the first revision is already closed against 357 ps and 393 ps, so the ECO
+moves pins, reroutes and adds a few buffers.
+
+Protocol models
+---------------
+
+Three protocols are model-checked in Murphi at the smallest size at which
+requests collide, for ownership, data, order and deadlock: the release order
+of the reorder buffer (reorder model), the shared pool of the box queue (pool
+model) and the tile directory with in-order binding, binding to a loading
+buffer and the close bits (directory model). Their sizes, what they leave out
+and their results are given in "Verification".
