@@ -1,0 +1,70 @@
+include tools/layout.mk
+
+LAYOUT_LEVELS = level_slice dispatch_reorder
+
+# LAYOUT_NETLIST=FILE lays out another netlist of the level, such as one of a trial synthesis.
+layout_netlist = $(or $(LAYOUT_NETLIST),build/$*/synth.v)
+layout_settings = flow/settings.tcl flow/$*/config.tcl flow/scripts/load.tcl
+
+.PHONY: layout $(addprefix layout-,$(LAYOUT_LEVELS)) $(addprefix place-,$(LAYOUT_LEVELS)) \
+        $(addprefix check-floorplan-,$(LAYOUT_LEVELS))
+
+layout: $(addprefix layout-,$(LAYOUT_LEVELS))
+
+# The placed partition, its picture and its views for the top
+$(addprefix layout-,$(LAYOUT_LEVELS)): layout-%: build/%/place/placed.png build/%/place/congestion.png \
+    build/%/views/slow.lib build/%/views/fast.lib build/%/views/abstract.lef check-floorplan-%
+
+$(addprefix place-,$(LAYOUT_LEVELS)): place-%: build/%/place/placed.def
+
+$(addprefix check-floorplan-,$(LAYOUT_LEVELS)): check-floorplan-%: build/%/place/placed.def
+	$(PYTHON) scripts/check_floorplan.py --level $* --def $< --start-def build/$*/scan/swapped.def
+
+# Every stage's result is kept, since the next run starts from it.
+.NOTINTERMEDIATE: $(foreach level,$(LAYOUT_LEVELS),$(addprefix build/$(level)/, \
+    floorplan/floorplan.odb power/power.odb taps/taps.odb scan/scan.odb scan/swapped.def \
+    place/place.odb place/placed.def place/placed.png place/congestion.png views/slow.lib views/fast.lib views/abstract.lef))
+
+.SECONDEXPANSION:
+
+# STAGES
+# Each stage starts from the database of the one before, so a change reruns the flow from there.
+build/%/floorplan/floorplan.odb: $$(layout_netlist) constraints/%_func.sdc $$(layout_settings) \
+    flow/floorplan.py flow/scripts/floorplan.tcl
+	rm -f build/$*/floorplan/runtime.txt
+	$(call pnr_stage,$*,floorplan,floorplan,LAYOUT_NETLIST=$(layout_netlist))
+
+build/%/power/power.odb: build/%/floorplan/floorplan.odb flow/scripts/power.tcl
+	rm -f build/$*/power/runtime.txt
+	$(call pnr_stage,$*,power,power)
+
+build/%/taps/taps.odb: build/%/power/power.odb flow/scripts/taps.tcl
+	rm -f build/$*/taps/runtime.txt
+	$(call pnr_stage,$*,taps,taps)
+
+build/%/scan/scan.odb build/%/scan/swapped.def &: build/%/taps/taps.odb flow/scripts/scan.tcl \
+    scripts/utilization.py
+	rm -f build/$*/scan/runtime.txt
+	$(call pnr_stage,$*,scan,scan)
+
+build/%/place/place.odb build/%/place/placed.def &: build/%/scan/scan.odb flow/scripts/place.tcl
+	rm -f build/$*/place/runtime.txt
+	$(call pnr_stage,$*,place,place)
+
+# VIEWS
+# Each corner is written in a session of its own.
+build/%/views/slow.lib build/%/views/abstract.lef &: build/%/place/place.odb flow/scripts/views.tcl
+	rm -f build/$*/views/runtime.txt
+	$(call pnr_stage,$*,views,slow,CORNER=SS)
+
+build/%/views/fast.lib: build/%/place/place.odb flow/scripts/views.tcl build/%/views/slow.lib
+	$(call pnr_stage,$*,views,fast,CORNER=FF)
+
+# PICTURES
+build/%/place/placed.png: build/%/place/placed.def flow/scripts/picture.tcl
+	$(call draw,$<,$@)
+
+# The global routes that the placement stage wrote, as demand over tracks
+build/%/place/congestion.png: build/%/place/placed.def flow/congestion.py
+	$(PYTHON) flow/congestion.py --layout build/$*/place/routes_layout.txt --routes build/$*/place/routes.txt \
+	    --scale 6 --output $@

@@ -1,0 +1,22 @@
+source flow/settings.tcl
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Rows thinner than a pixel are not drawn, so a pixel is 0.25 um.
+set resolution 0.25
+
+# Supply straps, wires and pin shapes would hide the cells at this scale.
+set options {
+    {Nets/Power false} {Nets/Ground false} {{Shape Types/Routing/*} false} {{Shape Types/Pins} false}
+    {Instances/Physical/* false} {{Misc/Scale bar} true}
+}
+
+
+set arguments {}
+foreach option $options {
+    lappend arguments -display_option $option
+}
+save_image -resolution $resolution {*}$arguments [file normalize $::env(PICTURE_PNG)]

@@ -1,0 +1,51 @@
+# KIT
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $platform/lef/fakeram_256x64.lef $platform/lef/fakeram_32x46.lef]
+set macro_libs [list $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram_32x46.lib]
+set all_lefs [concat $tech_lef $cell_lefs $macro_lefs]
+set site asap7sc7p5t
+# Repair adds or sizes no register and no clock gate. Sizing the scan flops was
+# tried on the slice and lost 17 ps of worst slack on average over three seeds.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* DHL* DLL* ICG*}
+
+proc corner_libs {corner} {
+    set libs {}
+    foreach vt {R L SL} {
+        foreach group {AO INVBUF OA SEQ SIMPLE} {
+            set found [glob -nocomplain $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib*]
+            lappend libs [lindex [lsort $found] 0]
+        }
+    }
+    return [concat $libs $::macro_libs]
+}
+
+# MACROS
+# A macro whose base lies on a multiple of 2.16 um sits on a row boundary and has
+# its M4 pins on M4 tracks (rows of 0.27 um, M4 pitch 0.048 um).
+set macro_y_grid 2.16
+
+# ROWS AND TAPS
+# Row pieces narrower than 14 um beside a macro get no tap, so they are dropped.
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_min_width 14.0
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_routing_layer M6
+set pin_layers {north M5 south M5 west {M4 M6} east {M4 M6}}
+set pin_spacing_tracks 2
+
+# SCAN
+# Each DFFHQN flop becomes the SDFH flop of the same drive and threshold voltage.
+set scan_swap {DFFHQN SDFH}
+set scan_flop_pattern SDFH*
+set scan_chains 8
+set scan_band 10.0
+set scan_not_last {*stage1_n*}
