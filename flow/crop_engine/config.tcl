@@ -1,0 +1,92 @@
+# PARTITIONS
+# The partitions are read through copies of the views that their own flows write
+# after placement. The copies carry the partition's name, because the LEF reader
+# names a library after its file.
+set partition_masters {level_slice dispatch_reorder}
+set partition_views build/crop_engine/partitions
+set macro_lefs [lmap master $partition_masters {file join $partition_views $master.lef}]
+set macro_libs {}
+set all_lefs [concat $tech_lef $cell_lefs $macro_lefs]
+
+# Each corner reads the partitions' timing view of that corner.
+rename corner_libs cell_corner_libs
+proc corner_libs {corner} {
+    set view [dict get {SS slow FF fast} $corner]
+    set libs [cell_corner_libs $corner]
+    foreach master $::partition_masters {
+        lappend libs [file join $::partition_views ${master}_$view.lib]
+    }
+    return $libs
+}
+
+# OUTLINE
+# The width follows from the partitions and channels, and the height from the
+# aspect ratio. What the two slice rows leave of the height is the spine. The
+# south band under the slices holds no rows: the south pins spread into it
+# beside the channel that they feed. Rows keep the halo from every partition.
+set aspect_ratio 2.0
+set channel_max 12.0
+set pocket_height 30.0
+set south_band 1.08
+set macro_halo 0.54
+
+# Partition origins on a multiple of 0.192 um put the dispatch partition's M4
+# and M6 pins and the slices' M5 pins on the top's tracks. Mirroring about the
+# x axis leaves the M5 pins where they are.
+set partition_grid 0.192
+
+# PARTITIONS BY LEVEL
+# Slices above the spine are mirrored so that every slice faces it with its ports.
+set slice_places {
+    0 {north west MX}
+    1 {north east MX}
+    2 {south west R0}
+    3 {south east R0}
+}
+set dispatch_orientation R0
+
+# PINS
+# Fractions run along the feature that a group faces: the spine's height on the
+# west edge, the pocket's on the east edge and the channel between u_slice2 and
+# u_slice3 on the south edge.
+set pin_groups {
+    {west spine 0.03 0.47 {fill_*}}
+    {west spine 0.485 0.485 {rst_n}}
+    {west spine 0.50 0.50 {clk}}
+    {west spine 0.53 0.97 {desc_*}}
+    {east pocket 0.05 0.95 {res_*}}
+    {south channel 0.0 1.0 {axil_* lite_clk lite_rst_n scan_en test_mode scan_in* scan_out*}}
+}
+set pin_layers {north M5 south M5 west {M4 M6} east {M4 M6}}
+
+# ROUTING
+# Over a partition only M7 is free. The SoC takes 20 of every 60 M7 tracks.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+set m7_reservation {20 60}
+
+# POWER
+# An M7 strap pair stands in the free tracks after every second reserved group.
+# M8 and M9 cover the die. The via cut pitches keep V6 and V8 spacing legal.
+set m7_strap {width 0.288 spacing 0.256 groups 2}
+set m8_strap {width 1.6 spacing 1.6 pitch 21.6}
+set m9_strap {width 1.6 spacing 1.6 pitch 21.6}
+set m67_cut_pitch {0.34 0.08}
+set m89_cut_pitch 0.114
+
+# SCAN
+# The top's flops of each clock domain form their own segments. The lite_clk
+# segment heads one chain, and a lockup latch follows it and every partition.
+set scan_domains {clk lite_clk}
+set lite_scan_chain 0
+set lockup_latch DLLx1_ASAP7_75t_R
+
+# PLACEMENT
+# The scan stage locks every port register at the row place nearest its pin.
+# The pocket gets no fence, because a fence would also keep out the clock and
+# repair buffers of its registers, and the nearest other rows are 90 um away.
+set port_registers {
+    pocket {u_stream.u_main.* u_stream.u_skid.*}
+}
+set place_density 0.60

@@ -1,0 +1,317 @@
+source flow/scripts/load.tcl
+open_stage taps
+set db [ord::get_db]
+set block [ord::get_db_block]
+set stage_dir $build/scan
+file mkdir $stage_dir
+
+# FLOP SWAP
+# Each of the top's flops becomes the scan flop of the same drive. SI is tied to
+# the flop's own output until the chains are stitched.
+lassign $scan_swap plain_prefix scan_prefix
+set scan_en [[$block findBTerm scan_en] getNet]
+set flops {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ${plain_prefix}* $master]} {
+        lappend flops $inst
+    } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
+        error "scan: [$inst getName] ($master) has no scan flop of the same kind"
+    }
+}
+foreach inst $flops {
+    set name [$inst getName]
+    regsub ^$plain_prefix [[$inst getMaster] getName] $scan_prefix scan_name
+    set nets [dict create]
+    foreach pin {D CLK QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    if {[dict get $nets QN] eq "NULL"} {
+        dict set nets QN [odb::dbNet_create $block ${name}_scan_out]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block [$db findMaster $scan_name] $name]
+    dict for {pin net} $nets {
+        if {$net ne "NULL"} {
+            [$scan_flop findITerm $pin] connect $net
+        }
+    }
+    [$scan_flop findITerm SE] connect $scan_en
+    [$scan_flop findITerm SI] connect [dict get $nets QN]
+}
+global_connect
+puts "scan: [llength $flops] flops swapped"
+
+# UTILIZATION
+write_def $stage_dir/swapped.def
+set lef_options {}
+foreach lef $all_lefs {
+    lappend lef_options --lef $lef
+}
+exec python3 scripts/utilization.py --def $stage_dir/swapped.def {*}$lef_options \
+    | tee $stage_dir/utilization.txt >@ stdout
+
+# FIRST PLACEMENT
+global_placement -density $place_density
+
+# PORT REGISTERS
+# A port register takes its D from an input port, or drives an output port with
+# its QN, through buffers and inverters at most. Each one moves to the row place
+# nearest its pin and is locked there, so that the placer cannot draw it along
+# the spine towards the logic that it feeds.
+proc through_buffers {iterm} {
+    regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]
+}
+
+proc port_registers {bterm} {
+    set flops {}
+    set nets [list [$bterm getNet]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match $::scan_flop_pattern [[$inst getMaster] getName]]} {
+                if {($pin eq "D" && [$bterm getIoType] eq "INPUT") || ($pin eq "QN" && [$bterm getIoType] eq "OUTPUT")} {
+                    lappend flops $inst
+                }
+            } elseif {[through_buffers $iterm]} {
+                set follow [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]
+                if {$pin ne $follow} {
+                    lappend nets [[$inst findITerm $follow] getNet]
+                }
+            }
+        }
+    }
+    return $flops
+}
+
+set port_flops [dict create]
+set row_boxes {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in {clk lite_clk}} {
+        continue
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    foreach inst [port_registers $bterm] {
+        set width [[$inst getMaster] getWidth]
+        set best {}
+        foreach row_box $row_boxes {
+            lassign $row_box x0 y0 x1 y1
+            set x [expr {min(max($pin_x, $x0), $x1 - $width)}]
+            set y [expr {min(max($pin_y, $y0), $y1)}]
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $x $y0]
+            }
+        }
+        $inst setLocation [lindex $best 1] [lindex $best 2]
+        dict set port_flops [$inst getName] $inst
+    }
+}
+detailed_placement
+foreach inst [dict values $port_flops] {
+    $inst setPlacementStatus LOCKED
+}
+puts "scan: [dict size $port_flops] port registers locked beside their pins"
+
+# CLOCK DOMAINS
+# A flop's domain is the port that its clock comes from, through clock gates,
+# buffers and inverters.
+proc clock_port {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Flops are ordered along a serpentine of horizontal bands, as in the partitions.
+set band [expr {[$block getDbUnitsPerMicron] * $scan_band}]
+set order [dict create]
+foreach inst [$block getInsts] {
+    if {![string match $scan_flop_pattern [[$inst getMaster] getName]]} {
+        continue
+    }
+    set domain [clock_port [[$inst findITerm CLK] getNet]]
+    if {$domain ni $scan_domains} {
+        error "scan: [$inst getName] is clocked from '$domain', not from one of $scan_domains"
+    }
+    lassign [$inst getLocation] x y
+    set row [expr {int($y / $band)}]
+    dict lappend order $domain [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+}
+dict for {domain flops} $order {
+    set sorted [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
+    dict set order $domain [lmap item $sorted {lindex $item 2}]
+}
+
+# PARTITION ORDER
+# The netlist joins the partitions' chains in their placement order, from the
+# first one behind scan_in to the last one, whose scan_out drives nothing.
+proc partition_chain {k} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm "scan_in\[$k\]"] getNet]
+    set chain {}
+    while 1 {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "scan_in\[$k\]"
+                    && [[[$iterm getInst] getMaster] isBlock]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq "NULL"} {
+            return $chain
+        }
+        if {$next in $chain} {
+            error "scan: chain $k passes [$next getName] twice"
+        }
+        lappend chain $next
+        set net [[$next findITerm "scan_out\[$k\]"] getNet]
+    }
+}
+
+# LOCKUP LATCHES
+# The latch holds the last bit of a segment through the low phase of the clock
+# that shifted it, so the next segment, whose clock may come later, takes it safely.
+proc lockup {name clock data} {
+    set block [ord::get_db_block]
+    set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::lockup_latch] $name]
+    [$latch findITerm CLK] connect [[$block findBTerm $clock] getNet]
+    [$latch findITerm D] connect $data
+    set out [odb::dbNet_create $block ${name}_q]
+    [$latch findITerm Q] connect $out
+    return $out
+}
+
+# The buffers and the tie that drove the scan outputs are left without loads.
+proc remove_unloaded {net} {
+    if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 1} {
+        return
+    }
+    set cell [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^(BUF|INV|TIE)} [[$cell getMaster] getName]]} {
+        return
+    }
+    set inputs {}
+    foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        remove_unloaded $input
+    }
+}
+
+proc stitch {flops previous} {
+    foreach inst $flops {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+    return $previous
+}
+
+# CHAINS
+# Chain k runs from scan_in[k] through the top's own segment, then through
+# chain k of each partition, with a lockup latch at each partition exit, to
+# scan_out[k]. The lite_clk flops form a segment of their own at the head of
+# one chain, behind a lockup latch.
+set partition_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $partition_masters} {
+        incr partition_count
+    }
+}
+set core_flops [dict get $order clk]
+set total [llength $core_flops]
+set report [open $stage_dir/chains.txt w]
+for {set k 0} {$k < $scan_chains} {incr k} {
+    set first [expr {$k * $total / $scan_chains}]
+    set last [expr {($k + 1) * $total / $scan_chains - 1}]
+    set segment [lrange $core_flops $first $last]
+    set tail [lindex $segment end]
+    foreach pattern $scan_not_last {
+        if {[string match $pattern [$tail getName]]} {
+            set segment [lreplace $segment end-1 end $tail [lindex $segment end-1]]
+            break
+        }
+    }
+    set partitions [partition_chain $k]
+    if {[llength $partitions] != $partition_count} {
+        error "scan: chain $k passes [llength $partitions] partitions"
+    }
+
+    set port_net [[$block findBTerm "scan_in\[$k\]"] getNet]
+    [[lindex $partitions 0] findITerm "scan_in\[$k\]"] disconnect
+    set previous $port_net
+    set lite_count 0
+    if {$k == $lite_scan_chain} {
+        set lite_flops [dict get $order lite_clk]
+        set lite_count [llength $lite_flops]
+        set previous [stitch $lite_flops $previous]
+        set previous [lockup scan_lockup_lite_$k lite_clk $previous]
+    }
+    set previous [stitch $segment $previous]
+    [[lindex $partitions 0] findITerm "scan_in\[$k\]"] connect $previous
+
+    foreach partition $partitions {
+        set exit [[$partition findITerm "scan_out\[$k\]"] getNet]
+        set loads {}
+        foreach iterm [$exit getITerms] {
+            if {[$iterm getInst] ne $partition} {
+                lappend loads $iterm
+            }
+        }
+        set previous [lockup scan_lockup_[$partition getName]_$k clk $exit]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $previous
+        }
+    }
+
+    set port [$block findBTerm "scan_out\[$k\]"]
+    set tie [$port getNet]
+    $port disconnect
+    $port connect $previous
+    remove_unloaded $tie
+    puts $report "chain $k: $lite_count lite_clk flops, [llength $segment] clk flops, then\
+        [join [lmap partition $partitions {$partition getName}] {, }]"
+}
+close $report
+global_connect
+
+puts "scan: $scan_chains chains over [llength $core_flops] clk flops and\
+    [llength [dict get $order lite_clk]] lite_clk flops"
+
+save_stage scan

@@ -1,0 +1,17 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
+slice-p1,level_slice,place,-33.9,-2433,-6.5,0,,7241,b1d818f
+slice-p1-seed2,level_slice,place,-75.0,-5437,-6.5,,,,b1d818f
+slice-p1-seed3,level_slice,place,-63.9,-1322,-6.5,,,,b1d818f
+slice-p2,level_slice,place,-71.4,-1502,-6.7,,,,b1d818f
+slice-p2-seed2,level_slice,place,-66.9,-2071,-9.3,,,,b1d818f
+slice-p2-seed3,level_slice,place,-87.1,-2551,-6.9,,,,b1d818f
+slice-p3,level_slice,place,-52.0,-1245,-6.5,0,,7434,b1d818f
+dispatch-p1,dispatch_reorder,place,-10.5,-92,-6.4,,,,b1d818f
+dispatch-p2,dispatch_reorder,place,1.1,0,-6.4,,,,b1d818f
+dispatch-p3,dispatch_reorder,place,10.7,0,-6.5,0,,5495,b1d818f
+dispatch-p4,dispatch_reorder,place,-11.1,-11,-6.4,0,,5488,b1d818f
+slice-p4,level_slice,place,-88.8,-4719,-6.5,0,,7428,b1d818f
+slice-p4-seed2,level_slice,place,-90.2,-4053,-6.5,,,,b1d818f
+slice-p4-seed3,level_slice,place,-104.5,-4364,-6.5,,,,b1d818f
+slice-p4-repair,level_slice,place,22.4,0,-6.5,,,7444,b1d818f
+dispatch-p4-rerun,dispatch_reorder,place,-4.9,-8,-6.6,0,,5476,b1d818f
