@@ -58,7 +58,7 @@ module dispatch_tile_directory
   logic [5:0]  incoming_older;
 
   assign incoming_level = request_user[2:1];
-  assign incoming_buffer = request_user[3:1];
+  assign incoming_buffer = {request_user[2:1], request_user[3]};
   assign incoming_older = unbound_count[6*incoming_level +: 6] - 6'(retry_bind[incoming_level]);
 
   // GRANT
