@@ -32,7 +32,8 @@ module command_path
   logic [DESC_BITS-1:0]   desc_port_data;
   logic [DESC_BITS-1:0]   request_data;
 
-  logic [2:0]             credit_return;
+  logic [2:0]             credit_spine;                // beside the dispatch partition
+  logic [2:0]             credit_return;               // beside the descriptor port
   logic [CREDIT_BITS-1:0] credits;
   logic [CREDIT_BITS-1:0] credits_returned;
 
@@ -124,17 +125,21 @@ module command_path
   );
 
   // CREDIT COUNT
+  // Returned credits cross the die in two register stages, so the count at the west port lags by one
+  // more cycle; a late credit only delays desc_ready.
   // The last step is a select on the accept at the pin, so the port input only drives a mux.
   // The port also closes while a command is held, which drains the hold before the next tile's request.
   assign credits_returned = credits + CREDIT_BITS'(credit_return);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      credit_spine <= '0;
       credit_return <= '0;
       credits <= CREDIT_BITS'(QUEUE_ENTRIES);
       desc_ready <= 1'b0;
     end else begin
-      credit_return <= cmd_credit;
+      credit_spine <= cmd_credit;
+      credit_return <= credit_spine;
       if (desc_accept) begin
         credits <= credits_returned - 1'b1;
         desc_ready <= !hold_next_valid & (credits_returned > CREDIT_BITS'(1));
@@ -145,7 +150,7 @@ module command_path
     end
   end
 
-  assign busy = desc_port_valid | hold_valid | cmd_valid | (credit_return != '0);
+  assign busy = desc_port_valid | hold_valid | cmd_valid | (credit_spine != '0) | (credit_return != '0);
 
   // CHECKS
   // A fill request comes at most once per tile, so a held command never meets both new ones.
