@@ -30,7 +30,9 @@ Clocks and resets
 
 Every flop uses a synchronous reset. A reset pin takes effect on the second
 rising edge of its clock after it is sampled low, and its release likewise.
-While a domain is in reset, no port of that domain accepts a transfer.
+While a domain is in reset, no port of that domain accepts a transfer. The
+ready outputs fall at the edge at which the synchronized reset takes effect, so
+a transfer offered at that edge is not taken.
 
 Descriptor port
 ---------------
@@ -79,7 +81,9 @@ Valid/ready on ``clk``. A transfer takes place on a rising edge where
      - ``seq``
      - Sequence number, returned in ``res_tuser``
 
-``desc_ready`` is a registered credit flag. The port holds 32 credits, one for
+``desc_ready`` is a registered credit flag. It also falls for up to two cycles
+when a descriptor and a tile's first beat are accepted in the same cycle, while
+the descriptor is passed ahead of the fill request. The port holds 32 credits, one for
 each box queue entry, so up to 32 boxes can be accepted before the first one is
 issued to a slice. A credit returns when its box leaves the box queue.
 
@@ -282,7 +286,7 @@ in reset, ``awready``, ``wready`` and ``arready`` are low and ``bvalid`` and
      - ``ILLEGAL_COUNT``
      - RO
      - 0
-     - Illegal boxes
+     - Error packets of illegal boxes taken by the consumer
    * - 0x040
      - ``FILL_ERROR_COUNT``
      - RO
@@ -300,8 +304,11 @@ in reset, ``awready``, ``wready`` and ``arready`` are low and ``bvalid`` and
      - 0
      - [15:0] origin x, [31:16] origin y
 
-The four counters are 32 bits, wrap, count in the core domain and are cleared
-by ``rst_n``. Unused bits read as zero. ``BUFFER_STATE`` and ``BUFFER_ORIGIN``
+The five counters are 32 bits, wrap, count in the core domain and are cleared
+by ``rst_n``. ``FILL_ERROR_COUNT`` adds one for each beat with a framing error,
+including a beat 0 with ``fill_last`` high; dropped beats are not counted.
+``STATUS[1]`` reads 1 while the core is in reset, and otherwise only once the
+core and its port pipelines have been empty for three cycles. Unused bits read as zero. ``BUFFER_STATE`` and ``BUFFER_ORIGIN``
 read their reset values while the core is in reset and after it.
 
 Scan ports
