@@ -87,46 +87,53 @@ def block_members(tcl, macros):
     return blocks
 
 
-def block_size(members, channel, site_width):
+def block_size(members, channel, site_width, pitch):
     """A 2x2 block of facing columns, or a single column of smaller macros."""
     width, height = members[0][2], members[0][3]
     if len(members) == 4:
-        return snap(width + channel, site_width, "up") + width, 2 * height
-    return width, height * len(members)
+        return snap(width + channel, site_width, "up") + width, pitch + height
+    return width, pitch * (len(members) - 1) + height
 
 
-def block_places(members, x, y, channel, slots, site_width):
+def block_places(members, x, y, channel, slots, site_width, pitch):
     """Macro origins and orientations for a block whose lower left corner is (x, y)."""
     places = []
     if len(members) == 4:
         width, height = members[0][2], members[0][3]
         right = x + snap(width + channel, site_width, "up")
+        upper = y + pitch
         corner = {"lower_left": (x, y, "MY"), "lower_right": (right, y, "R0"),
-                  "upper_left": (x, y + height, "MY"), "upper_right": (right, y + height, "R0")}
+                  "upper_left": (x, upper, "MY"), "upper_right": (right, upper, "R0")}
         for (inst, *_), slot in zip(members, slots):
             places.append((inst,) + corner[slot])
     else:
         top = y
         for inst, master, width, height in members:
             places.append((inst, x, top, "R0"))
-            top += height
+            top += pitch
     return places
+
+
+def row_pitch(tcl, members, grid):
+    """Macros of a column stand a gap apart, each base on the macro grid."""
+    return snap(members[0][3] + number(tcl, "macro_row_gap"), grid, "up")
 
 
 def edge_row(tcl, blocks, core, site, channel, grid):
     """Blocks side by side along one edge, flush with both ends of the core."""
     x0, y0, x1, y1 = core
-    sizes = [block_size(members, channel, site[0]) for _, members in blocks]
-    gap = (x1 - x0 - sum(w for w, _ in sizes)) / max(1, len(blocks) - 1)
+    pitches = [row_pitch(tcl, members, grid) for _, members in blocks]
+    sizes = [block_size(members, channel, site[0], pitch) for (_, members), pitch in zip(blocks, pitches)]
+    spacing = (x1 - x0 - sum(w for w, _ in sizes)) / max(1, len(blocks) - 1)
     slots = words(tcl, value(tcl, "block_slots"))
     edge = value(tcl, "macro_edge")
     places = []
     x = x0
-    for (name, members), (width, height) in zip(blocks, sizes):
+    for (name, members), (width, height), pitch in zip(blocks, sizes, pitches):
         bx = snap(x, site[0], "down") if x > x0 else x0
         by = y0 if edge == "south" else snap(y1 - height, grid, "down")
-        places += block_places(members, bx, by, channel, slots, site[0])
-        x += width + gap
+        places += block_places(members, bx, by, channel, slots, site[0], pitch)
+        x += width + spacing
     return places
 
 
@@ -137,7 +144,8 @@ def east_column(tcl, blocks, core, site, channel, grid):
     inset = number(tcl, "north_inset", 0.0)
     places = []
     for index, (name, members) in enumerate(blocks):
-        width, height = block_size(members, channel, site[0])
+        pitch = row_pitch(tcl, members, grid)
+        width, height = block_size(members, channel, site[0], pitch)
         bx = snap(x1 - width, site[0], "down")
         if index == 0:
             by = snap(y1 - inset - height, grid, "down")
@@ -145,7 +153,7 @@ def east_column(tcl, blocks, core, site, channel, grid):
             by = y0
         else:
             by = snap((y0 + y1 - height) / 2, grid, "near")
-        places += block_places(members, bx, by, channel, slots, site[0])
+        places += block_places(members, bx, by, channel, slots, site[0], pitch)
     return places
 
 

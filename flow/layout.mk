@@ -7,23 +7,31 @@ layout_netlist = $(or $(LAYOUT_NETLIST),build/$*/synth.v)
 layout_settings = flow/settings.tcl flow/$*/config.tcl flow/scripts/load.tcl
 
 .PHONY: layout $(addprefix layout-,$(LAYOUT_LEVELS)) $(addprefix place-,$(LAYOUT_LEVELS)) \
-        $(addprefix check-floorplan-,$(LAYOUT_LEVELS))
+        $(addprefix route-,$(LAYOUT_LEVELS)) $(addprefix check-floorplan-,$(LAYOUT_LEVELS))
 
 layout: $(addprefix layout-,$(LAYOUT_LEVELS))
 
-# The placed partition, its picture and its views for the top
-$(addprefix layout-,$(LAYOUT_LEVELS)): layout-%: build/%/place/placed.png build/%/place/congestion.png \
+# The routed partition, its GDS, timing, pictures and views for the top
+$(addprefix layout-,$(LAYOUT_LEVELS)): layout-%: build/%/final.gds build/%/timing/final.spef \
+    build/%/place/placed.png build/%/place/congestion.png build/%/route/routed.png \
     build/%/views/slow.lib build/%/views/fast.lib build/%/views/abstract.lef check-floorplan-%
 
 $(addprefix place-,$(LAYOUT_LEVELS)): place-%: build/%/place/placed.def
 
-$(addprefix check-floorplan-,$(LAYOUT_LEVELS)): check-floorplan-%: build/%/place/placed.def
-	$(PYTHON) scripts/check_floorplan.py --level $* --def $< --start-def build/$*/scan/swapped.def
+$(addprefix route-,$(LAYOUT_LEVELS)): route-%: build/%/route/final.def
+
+# The placement is held to the floorplan targets, and the routed layout again,
+# which adds its wires to the check of layers.
+$(addprefix check-floorplan-,$(LAYOUT_LEVELS)): check-floorplan-%: build/%/place/placed.def build/%/route/final.def
+	$(PYTHON) scripts/check_floorplan.py --level $* --def build/$*/place/placed.def --start-def build/$*/scan/swapped.def
+	$(PYTHON) scripts/check_floorplan.py --level $* --def build/$*/route/final.def --start-def build/$*/scan/swapped.def
 
 # Every stage's result is kept, since the next run starts from it.
 .NOTINTERMEDIATE: $(foreach level,$(LAYOUT_LEVELS),$(addprefix build/$(level)/, \
     floorplan/floorplan.odb power/power.odb taps/taps.odb scan/scan.odb scan/swapped.def \
-    place/place.odb place/placed.def place/placed.png place/congestion.png views/slow.lib views/fast.lib views/abstract.lef))
+    place/place.odb place/placed.def place/placed.png place/congestion.png cts/cts.odb groute/groute.odb \
+    route/route.odb route/final.def route/final.v route/routed.png timing/final.spef final.gds \
+    views/slow.lib views/fast.lib views/abstract.lef))
 
 .SECONDEXPANSION:
 
@@ -51,18 +59,48 @@ build/%/place/place.odb build/%/place/placed.def &: build/%/scan/scan.odb flow/s
 	rm -f build/$*/place/runtime.txt
 	$(call pnr_stage,$*,place,place)
 
+build/%/cts/cts.odb: build/%/place/place.odb flow/scripts/cts.tcl flow/scripts/clocks.tcl
+	rm -f build/$*/cts/runtime.txt
+	$(call pnr_stage,$*,cts,cts)
+
+build/%/groute/groute.odb: build/%/cts/cts.odb flow/scripts/groute.tcl flow/scripts/clocks.tcl
+	rm -f build/$*/groute/runtime.txt
+	$(call pnr_stage,$*,groute,groute)
+
+# Detailed routing, fill and the results: database, DEF and netlist
+build/%/route/route.odb build/%/route/final.def build/%/route/final.v &: build/%/groute/groute.odb \
+    flow/scripts/route.tcl
+	rm -f build/$*/route/runtime.txt
+	$(call pnr_stage,$*,route,route)
+
+# Extracted parasitics and the final timing at both corners
+build/%/timing/final.spef: build/%/route/route.odb flow/scripts/timing.tcl flow/scripts/clocks.tcl
+	rm -f build/$*/timing/runtime.txt
+	$(call pnr_stage,$*,timing,timing)
+
+# GDS
+build/%/final.gds: build/%/route/final.def flow/stream.py
+	$(PYTHON) flow/stream.py --level $* --def $< --output $@ > build/$*/route/stream.log 2>&1 \
+	  || { tail -20 build/$*/route/stream.log; exit 1; }
+
 # VIEWS
 # Each corner is written in a session of its own.
-build/%/views/slow.lib build/%/views/abstract.lef &: build/%/place/place.odb flow/scripts/views.tcl
+build/%/views/slow.lib build/%/views/abstract.lef &: build/%/route/route.odb build/%/timing/final.spef \
+    flow/scripts/views.tcl
 	rm -f build/$*/views/runtime.txt
 	$(call pnr_stage,$*,views,slow,CORNER=SS)
 
-build/%/views/fast.lib: build/%/place/place.odb flow/scripts/views.tcl build/%/views/slow.lib
+build/%/views/fast.lib: build/%/route/route.odb build/%/timing/final.spef flow/scripts/views.tcl \
+    build/%/views/slow.lib
 	$(call pnr_stage,$*,views,fast,CORNER=FF)
 
 # PICTURES
 build/%/place/placed.png: build/%/place/placed.def flow/scripts/picture.tcl
 	$(call draw,$<,$@)
+
+# The routed partition's wires at half the scale, small enough for the run records
+build/%/route/routed.png: build/%/route/final.def flow/scripts/picture.tcl
+	$(call draw,$<,$@,PICTURE_RESOLUTION=0.5 PICTURE_WIRES=1)
 
 # The global routes that the placement stage wrote, as demand over tracks
 build/%/place/congestion.png: build/%/place/placed.def flow/congestion.py

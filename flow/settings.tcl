@@ -8,6 +8,11 @@ set cell_lefs [list \
 set macro_lefs [list $platform/lef/fakeram_256x64.lef $platform/lef/fakeram_32x46.lef]
 set macro_libs [list $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram_32x46.lib]
 set all_lefs [concat $tech_lef $cell_lefs $macro_lefs]
+set cell_gds [lmap vt {R L SL} {string cat $platform/gds/asap7sc7p5t_28_ $vt _220121a.gds}]
+set klayout_technology $platform/KLayout/asap7.lyt
+set pin_datatype 251   ;# of port shapes in the layer map, beside 0 for the drawn metal
+# The kit ships the macros as abstracts, so they stay empty in the GDS.
+set empty_cells {fakeram_.*}
 set site asap7sc7p5t
 # Repair adds or sizes no register and no clock gate. Sizing the scan flops was
 # tried on the slice and lost 17 ps of worst slack on average over three seeds.
@@ -24,10 +29,19 @@ proc corner_libs {corner} {
     return [concat $libs $::macro_libs]
 }
 
+# CORNERS
+# Stages from the clock tree on time both corners: setup binds at the slow one and
+# hold at either.
+set timing_corners {SS FF}
+set corner_names {SS slow FF fast}
+
 # MACROS
 # A macro whose base lies on a multiple of 2.16 um sits on a row boundary and has
 # its M4 pins on M4 tracks (rows of 0.27 um, M4 pitch 0.048 um).
 set macro_y_grid 2.16
+# Macros in a column stand at least this far apart, each on the grid. Abutted,
+# the lower one's M4 obstruction leaves no legal way into the upper one's lowest pin.
+set macro_row_gap 2.0
 
 # ROWS AND TAPS
 # Row pieces narrower than 14 um beside a macro get no tap, so they are dropped.
@@ -41,6 +55,32 @@ set clock_layers M4-M6
 set top_routing_layer M6
 set pin_layers {north M5 south M5 west {M4 M6} east {M4 M6}}
 set pin_spacing_tracks 2
+
+# CLOCK TREE
+# Clock wires are estimated on M5, where the trunks run, in place of the kit's
+# average over all layers, which is nearly three times as resistive.
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_max_skew 30
+
+# Macros are clocked this much ahead of the mean register. Their inputs need 50 ps
+# of hold and their outputs take about 240 ps, so the read paths gain what the
+# registered address and data paths into them can spare.
+set macro_clock_offset 50
+set macro_delay_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}   ;# slowest first
+
+# REPAIR
+# Hold is repaired to a few ps beyond zero, since a partition's hold reads some ps
+# worse in the top's flat timing than alone.
+set hold_margin 5
+
+# FILL
+# Decap cells draw M1 that can touch finished wires, so the rows are filled with
+# plain fillers after routing, of each threshold voltage, since a gap takes the
+# implant of its neighbours.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # SCAN
 # Each DFFHQN flop becomes the SDFH flop of the same drive and threshold voltage.

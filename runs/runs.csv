@@ -15,3 +15,14 @@ slice-p4-seed2,level_slice,place,-90.2,-4053,-6.5,,,,b1d818f
 slice-p4-seed3,level_slice,place,-104.5,-4364,-6.5,,,,b1d818f
 slice-p4-repair,level_slice,place,22.4,0,-6.5,,,7444,b1d818f
 dispatch-p4-rerun,dispatch_reorder,place,-4.9,-8,-6.6,0,,5476,b1d818f
+slice-c1,level_slice,cts,12.8,0,5.9,,,,79ba298
+slice-r1,level_slice,route,10.4,0,9.3,0,8,,79ba298
+dispatch-r1,dispatch_reorder,groute,,,,,,,79ba298
+slice-r2,level_slice,route,16.1,0,0.6,0,0,,79ba298
+dispatch-r2,dispatch_reorder,route,13.4,0,5.8,0,0,,79ba298
+slice-r3,level_slice,route,14.4,0,7.1,0,0,,79ba298
+slice-r4,level_slice,route,11.2,0,5.8,0,0,7918,79ba298
+dispatch-r3,dispatch_reorder,route,24.9,0,6.0,0,0,,79ba298
+dispatch-r4,dispatch_reorder,route,35.2,0,6.9,0,0,6046,2ecd47a
+slice-r4-signoff,level_slice,signoff,15.6,0,6.8,,0,7918,79ba298
+dispatch-r4-signoff,dispatch_reorder,signoff,40.3,0,6.7,,0,6046,2ecd47a

@@ -6,9 +6,21 @@ file mkdir $stage_dir
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
+# PORT BUFFERS
+# Each switching port gets a buffer beside its pin, so that the top sees one load
+# and one driver there, whatever logic the port reaches.
+buffer_ports
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# SETUP REPAIR
+# Sizing and buffering on the legal placement recover the paths that fan out from
+# single registers across the die, which legalization and slew repair lengthen.
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 

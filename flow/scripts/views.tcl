@@ -6,7 +6,8 @@ file mkdir $stage_dir
 # Each corner is written in a session of its own: with two corners loaded, the fast
 # model takes the slow clock-to-output and hides hold misses at the top.
 read_libraries $corner
-read_db $build/place/place.odb
+read_db $build/route/route.odb
+read_spef $build/timing/final.spef
 
 # The model's arcs must not count the driving cell that the SDC puts on the clock
 # port, so the constraints and the files they source are copied without it.
@@ -22,11 +23,13 @@ foreach file [glob [file dirname $sdc]/*.sdc] {
     close $source
     close $copy
 }
-read_sdc $stage_dir/sdc/[file tail $sdc]
-source $platform/setRC.tcl
-estimate_parasitics -placement
 
-set view [dict get {SS slow FF fast} $corner]
+# The port budgets count from the mean register arrival of the routed tree.
+set clock_tree_built 1
+read_sdc $stage_dir/sdc/[file tail $sdc]
+set_propagated_clock [all_clocks]
+
+set view [dict get $corner_names $corner]
 write_timing_model -library_name ${level}_$view -cell_name $level $stage_dir/$view.lib
 
 if {$corner eq "SS"} {

@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+import tkinter
+from pathlib import Path
+
+import klayout.db as db
+
+FLOW = Path(__file__).resolve().parent
+
+
+def load_settings(level):
+    tcl = tkinter.Tcl()
+    tcl.eval(f"source {{{FLOW / 'settings.tcl'}}}")
+    tcl.eval(f"source {{{FLOW / level / 'config.tcl'}}}")
+    return tcl
+
+
+def main():
+    parser = argparse.ArgumentParser(description="GDS of a routed DEF, with the cells' own layouts merged in.")
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+    tcl = load_settings(args.level)
+
+    # The LEF paths are given whole, since the technology's own are relative and
+    # would be looked for beside the DEF, which loses every via without an error.
+    technology = db.Technology()
+    technology.load(tcl.eval("set klayout_technology"))
+    options = technology.load_layout_options
+    options.lefdef_config.lef_files = list(tcl.splitlist(tcl.eval("set all_lefs")))
+    options.lefdef_config.read_lef_with_def = False
+
+    layout = db.Layout()
+    layout.read(args.def_file, options)
+    top = layout.cell(args.level)
+    if top is None:
+        sys.exit(f"stream: no cell {args.level} in {args.def_file}")
+
+    # The cells come from the DEF as outlines; their layouts replace them.
+    for cell in layout.each_cell():
+        if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
+            cell.clear()
+    for path in tcl.splitlist(tcl.eval("set cell_gds")):
+        layout.read(path)
+
+    used = [layout.cell(index) for index in top.called_cells()]
+    empty = [cell.name for cell in used if cell.is_empty()]
+    allowed = [re.compile(pattern) for pattern in tcl.splitlist(tcl.eval("set empty_cells"))]
+    missing = [name for name in empty if not any(pattern.fullmatch(name) for pattern in allowed)]
+    if missing:
+        sys.exit(f"stream: no layout for {len(missing)} cells: {' '.join(sorted(missing)[:10])}")
+
+    # Only the design's own tree is written, not the unused cells of the libraries.
+    output = db.Layout()
+    output.dbu = layout.dbu
+    design = output.create_cell(args.level)
+    design.copy_tree(top)
+
+    # The ports' shapes are drawn on the metal too, not only as pin marks, so that
+    # the top's wires meet metal at the partition's edge.
+    pin_datatype = int(tcl.eval("set pin_datatype"))
+    for index in output.layer_indexes():
+        info = output.get_info(index)
+        if info.datatype == pin_datatype:
+            design.shapes(output.layer(info.layer, 0)).insert(design.shapes(index))
+    output.write(args.output)
+    print(f"stream: {args.output}, {len(empty)} cells left empty ({', '.join(sorted(empty)) or 'none'})")
+
+
+if __name__ == "__main__":
+    main()
