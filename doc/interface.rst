@@ -332,7 +332,9 @@ illegal if ``w > 31 << s`` or ``h > 31 << s``, since it would not fit a tile.
 
 An illegal box takes its place in arrival order and gives a one-beat packet
 with ``error`` set, zero data and ``res_tlast`` high. It is counted in
-``ILLEGAL_COUNT``.
+``ILLEGAL_COUNT``. It keeps its descriptor credit until its packet
+leaves, so at most 32 boxes, legal or not, wait for release beyond those issued
+to the slices.
 
 Coordinates on a level are fixed point with 12 fraction bits:
 ``fx = x << (12 - s)``, and likewise ``fy``, ``fx1`` and ``fy1``.
@@ -363,18 +365,31 @@ Tile loading
 ~~~~~~~~~~~~
 
 A fill request is made when a tile's first beat is accepted. It travels to the
-tile directory in order with the descriptors, so boxes accepted before the
-first beat see the old contents of the buffer. The request is granted when its
-buffer has no references and is not loading. From the grant the buffer is
-loading with the new tag and origin; it becomes resident when the slice has
-written the last beat. A request that is not granted holds the fill port for
-every level (``STATUS[2]`` is set) until the buffer's references are released.
+tile directory in order with the descriptors. From its arrival there until its
+grant, the buffer takes no binding from a box accepted after the first beat;
+boxes accepted before it can still bind to the old contents until the grant. A
+box that is still waiting unbound at the grant has lost the old tile.
+
+The request is granted when its buffer has no references and is not loading.
+A binding and a grant never meet on one buffer in one cycle: the binding is
+made and the grant waits for the new reference to be released. From the grant
+the buffer is loading with the new tag and origin; it becomes resident when the
+slice has written the last beat. A request that is not granted holds the fill
+port for every level (``STATUS[2]`` is set) until the buffer is neither loading
+nor referenced.
 
 To replace a tile without holding the fill port, software sets the buffer's
 ``TILE_CLOSE`` bit, waits until ``BUFFER_STATE[b]`` shows zero references, sends
-the tile, and clears the bit once the buffer reads loading or resident. Boxes
-that arrive meanwhile wait unbound. A tile that is replaced while boxes still
-need it must be loaded again for those boxes.
+the tile, and clears the bit only after the tile's last beat has been accepted
+by the fill port. Boxes that arrive meanwhile wait unbound. While software waits
+for a buffer's references to clear, it must go on loading the tiles that older
+boxes need, since those boxes may hold the references it waits for. A tile that
+is replaced while boxes still need it must be loaded again for those boxes.
+
+A close bit takes effect in the directory, and a reference count reaches
+``BUFFER_STATE``, within 8 core cycles. Software therefore reads the reference
+count no earlier than 8 ``lite_clk`` cycles after the ``TILE_CLOSE`` write
+response; a count of zero read then stays zero until the bit is cleared.
 
 Sampling and interpolation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -429,8 +444,8 @@ Ordering and shared resources
      - Computed in any order; released in arrival order.
    * - A box and a fill request for the same buffer
      - Ordered as accepted at their ports: a box accepted before the tile's
-       first beat binds to the old tile; one accepted after it binds to the
-       new tile.
+       first beat binds to the old tile if it binds before the grant; one
+       accepted after it binds only to the new tile.
    * - Fill request and references on its buffer
      - The request waits for zero references and holds the fill port.
    * - Two tiles in a row

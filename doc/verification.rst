@@ -1,0 +1,441 @@
+Verification
+============
+
+The crop engine is checked against a bit-exact reference model in Python, and
+the ordering and ownership rules of the dispatch partition were model-checked
+in Murphi before their RTL was written. The self-checking testbench reads
+golden vectors that the reference model writes.
+
+Reference model
+---------------
+
+``model/crop_model.py`` follows the interface specification exactly, in plain
+Python 3.11 with NumPy. It covers:
+
+- Level assignment (area against the three thresholds), the two kinds of
+  illegal box and scaling to 12 fraction bits by the level shift.
+- Tile binding (tag and containment, resident before loading, buffer 0 before
+  buffer 1, arrival order per level, close bits).
+- Local coordinates, sample points (``step = floor(w / 28)``), 7-bit weights,
+  the bilinear sum, the sum of four samples per bin, and the division by 65536
+  rounded half to even.
+- Result packets (49 beats in row-major bin order, ``res_tuser`` with sequence
+  number, tag, first and error bits, ``res_tlast``) and the one-beat zero
+  packet of an illegal box.
+- The beat layout of the fill port and the fields of ``desc_data`` and
+  ``fill_user``.
+
+``Engine`` is a transaction-level model of the tile directory, the box queue
+and the release order. Each call is one transfer at a port, in port order: a
+box, a tile (its request is made at the first beat) or a ``TILE_CLOSE`` write.
+Slices, fills and the consumer take no time, and after each call the engine
+runs until nothing more can happen. It keeps the 32 queue entries, five
+reorder slots per level, the references of every buffer and the fill request
+that holds the fill port. It therefore tells which boxes complete for a given
+sequence and which stay waiting: a box whose tile never comes, every later box
+of its level, and every packet behind it. It follows the binding rules that
+model checking added (see below), in particular that a buffer whose fill
+request waits for its grant takes no new binding.
+
+``tests/test_model.py`` (``make model-test``) holds 52 tests, all of which
+pass:
+
+- Rounding ties of ``A / 65536`` (0.5, 1.5, 2.5 and their negatives) and values
+  next to them.
+- The level boundaries (an area of 12544 is level 1) and the illegal boxes
+  (zero width, inverted height, a level-0 box 125 pixels wide).
+- Bilinear weights at zero and full weight and at the half point.
+- Sample points of a box that spans the whole tile and of one in the last
+  column (``ix`` = 30, reading column 31).
+- Whole crops worked by hand, with samples on integer positions, rounding ties
+  through the whole datapath, the extreme values, and the bottom-right corner.
+- Packet, descriptor, ``fill_user`` and fill-beat formats.
+- The engine, with release in arrival order across levels with an illegal box, a
+  missing tile that stops every level, a held fill that blocks the tile the
+  oldest box needs, the same traffic under the close-bit protocol, a box sent
+  after a tile's first beat, buffer 0 before buffer 1, and the 33rd box that
+  waits at the port.
+- Six random boxes checked against a second implementation in rational
+  arithmetic with Python's own rounding to even.
+- The committed golden vectors against a fresh run of the generator.
+
+Every test was seen to fail once before it passed, on a deliberately wrong
+expectation in a scratch copy, and the golden test on the missing files.
+
+Golden vectors
+--------------
+
+``model/gen_golden.py`` writes ``tests/cases/golden/`` from a fixed seed
+(``make golden``). The registers keep their reset values. Four tiles of one
+image tag, with random INT8 data and random origins, are loaded into buffer 0
+of each level, and 43 boxes follow: ten of each level, including boxes on the
+tile edges and on the area thresholds, and three illegal boxes. Every legal box
+lies inside its level's tile, so the 43 packets (1963 beats) are fully
+determined. The README in that folder gives the file formats. We checked the
+files once more by reading them back, decoding the tiles and recomputing every
+packet with the rational-arithmetic implementation.
+
+Model checking
+--------------
+
+The models are in ``model/murphi/``. ``make model`` (outside CI) runs
+``model/murphi/check.py``, which writes a copy of each model with the constants
+of the check, translates it with rumur, compiles the C with
+``cc -std=c11 -O2 -mcx16 -pthread``, runs it with a limit of five minutes, and
+compares the verdict with the expected one. A run that times out, crashes or
+prints no verdict fails. Checks that must find an error run on one thread, so
+that the counterexample is the shortest one and the same on every run, and
+their trace summaries are written beside the logs in ``build/model/murphi/``.
+We used rumur 2025.02.02 from Debian, GCC 12.4 and four threads. The times
+below are from one run on a shared machine and vary by about a fifth from run
+to run. The state counts do not.
+
+Every model holds its state in records whose idle fields are undefined, so
+that states differing only in stale values are counted once. Progress is
+checked with a liveness property (from every reachable state a state with every
+box released can be reached), which also finds cycles that never make
+progress. A state with no move out of it is reported as a deadlock.
+
+.. list-table:: Results of ``make model``
+   :header-rows: 1
+
+   * - Check
+     - Expected
+     - States
+     - Time (s)
+     - Result
+   * - ``reorder``
+     - no error
+     - 675,193
+     - 153
+     - no error
+   * - ``reorder_short_skid``
+     - skid buffer overflow
+     - 35,996
+     - 2
+     - found
+   * - ``box_queue``
+     - no error
+     - 41,482
+     - 1
+     - no error
+   * - ``directory``
+     - no error
+     - 4,822,242
+     - 160
+     - no error
+   * - ``directory_any_software``
+     - no error
+     - 2,276,756
+     - 28
+     - no error
+   * - ``directory_as_written``
+     - box bound to the old tile
+     - 14,763
+     - 0
+     - found
+   * - ``directory_clear_on_state``
+     - deadlock
+     - 684,358
+     - 30
+     - found
+   * - ``directory_waiting_software``
+     - deadlock
+     - 236,408
+     - 9
+     - found
+   * - ``directory_no_close``
+     - deadlock
+     - 877,106
+     - 38
+     - found
+   * - ``directory_old_rule``
+     - deadlock
+     - 65,063
+     - 1
+     - found
+   * - ``dispatch_pipeline``
+     - no error
+     - 162,955
+     - 47
+     - no error
+   * - ``dispatch_pipeline_any_software``
+     - no error
+     - 3,714,014
+     - 96
+     - no error
+   * - ``dispatch_pipeline_no_bind_priority``
+     - fill overwrites a bound tile
+     - 465,132
+     - 27
+     - found
+   * - ``dispatch_pipeline_early_sample``
+     - fill waits for references
+     - 27,969
+     - 3
+     - found
+
+Each check was also seen to fail on a deliberately broken copy of its model: a
+level list that appends to the tail read before the same cycle's pop (an entry
+on two lists), a directory that drops a read-done (references wrong), a grant
+that ignores references (a fill granted over a bound box, found with any
+software), a release that does not wait for a complete packet, a binding that
+does not count its reference, and an issue to a loading buffer.
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+``reorder.m`` models one core cycle per rule: boxes accepted in arrival order
+(two levels and illegal boxes), issue in order per level into two bank slots,
+slices that make a word in any cycle they choose, one landing-buffer word per
+level with its credit, bank writes that yield to the release read, the release
+decision from the head entry and the registered ``res_tready`` to the bank read
+in one cycle, a read path of two cycles (the south group's) into the skid
+buffer, and a consumer whose ready changes in any cycle. Packets have two beats
+and five boxes are sent. It checks that every beat reaches the consumer once,
+in order and with the right last flag, that no landing buffer overflows, that
+credits match the landing buffer, and progress.
+
+It leaves out the sizes (five slots of 49 beats, a four-word landing buffer and
+the slice's result FIFO), the packet contents and resets.
+
+The skid buffer needs the read latency plus two entries: with a registered
+ready, two beats are read after ``res_tready`` falls and one sits in the
+buffer. With a read latency of two, three entries overflow
+(``reorder_short_skid``) and four pass. The architecture's skid buffer must
+therefore hold at least four beats for the south group.
+
+Box queue
+~~~~~~~~~
+
+``box_queue.m`` models three entries shared by two levels, a free list and a
+linked list per level (next pointers, heads and tails), the port's credit count
+two cycles from the queue, credits that return one cycle after their entry is
+freed, the bypass when a level's list is empty and its slice takes the box, and
+slices that take a box in any cycle. Eight boxes are sent, and a second start
+state has a level-0 slice that never takes one. It checks that every entry is
+on exactly one list, that credits, boxes in flight and queued boxes add up to
+the pool (so no credit goes negative and no box finds the pool empty), that
+each level issues in arrival order, and progress: every box is issued, or with
+level 0 stuck, every level-1 box is.
+
+It leaves out the entry contents and the memory's read latency. The model
+found nothing in the design. Its one subtle case is a level list whose only
+entry is issued in the cycle in which a new box of that level arrives: the new
+entry must become the head, not be linked behind the entry just freed.
+
+Tile directory, message level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``directory.m`` models software, the command stream from the ports, the
+directory, the slices and the release as separate steps, so every order of
+messages is explored. Software sends boxes and tiles, one tile at a time. Under
+the close-bit protocol it sets the bit, waits for zero references, sends the
+tile and clears the bit, and it may set a planned tile aside while it waits.
+The directory assigns commands in order, binds by the rules of the interface
+specification, holds a fill request that cannot be granted, and issues bound
+boxes in order when their buffer is resident and a slot is free. The slices
+read their buffer and report the last read, and the fill writes its first and
+last beats and reports the last. A message that its receiver does not expect is
+an error: a read-done for a buffer without references, a fill-done for a buffer
+that is not loading, or a second fill request while one is held.
+
+The model has two levels with one reorder slot each, two buffers and two tiles
+of one image at level 0, one buffer and one tile at level 1, three boxes and a
+command stream two deep. Level 1 is reduced to what the cross-level case needs
+(a box whose tile is missing), because the full model ran past five minutes.
+``directory_any_software`` and ``directory_old_rule`` use level 0 alone,
+because binding, references and grants are kept per level and only progress
+depends on the other levels.
+
+It checks ownership (no fill is granted while a bound box needs the tile, no
+fill writes a buffer that an issued box reads, no box reads a buffer being
+loaded), data (a box reads the tile it bound), the order of binding within a
+level, that a box accepted after a tile's first beat never binds to the old
+tile, that references equal the bound boxes, and progress.
+
+What it found:
+
+- With the rules as written, a box accepted after a tile's first beat can
+  bind to the old contents of the buffer while that tile's request waits,
+  which contradicts the ordering table (``directory_as_written``). Software
+  replaced a resident tile by the protocol and cleared the close bit because
+  the buffer already read resident. The next box reached the directory before
+  the request was granted and bound to the old tile, and the request then
+  waited for it.
+- Clearing the close bit "once the buffer reads loading or resident" is too
+  early even when a waiting request blocks bindings
+  (``directory_clear_on_state``).
+  A box accepted before the close bit was written, and still on its way to the
+  directory, bound to the old tile after the bit was cleared. The fill then
+  waited for a box that could not be issued, because the oldest box, of the
+  other level, had no tile and the only slot of the box's level held a packet
+  waiting behind it. The held fill kept the missing tile out of the fill port,
+  so nothing could move.
+- Software that waits for a buffer's references to clear without loading the
+  tile that an older box needs deadlocks in the same way, with no fill held
+  (``directory_waiting_software``).
+- Without close bits, a fill sent to a buffer with references is held, and
+  the held fill blocks the tile that the oldest box needs
+  (``directory_no_close``). The rules cannot prevent this, since a held fill
+  holds the fill port by design, so software must use the close bits.
+- The old plan's rule, binding at assignment in any order with no close bits,
+  deadlocks within one level (``directory_old_rule``). Two level-0 boxes wait
+  for a tile that is not loaded. A tile is granted to buffer 0 and a third,
+  younger box binds to it at once. Software sends the older boxes' tile to
+  buffer 0 and the request is held by that reference. The younger box cannot
+  be issued before the two older ones, the older ones need the tile that waits
+  for the younger box's reference, and the held request keeps every other tile
+  out of the fill port.
+
+With the decisions listed below, ``directory`` finds no error, and
+``directory_any_software`` shows that ownership, data and binding order hold
+for any use of the fill port and the close bits.
+
+Dispatch pipeline, cycle level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dispatch_pipeline.m`` models the binding stage cycle by cycle with its
+tables: the directory (state, tile, references), the close bits, the
+held fill request, the level list with the oldest unbound box that retries
+every cycle, the issue register, the slice's read, and the read-done and
+fill-done pulses one register away. Commands reach the binding stage two
+cycles after the port (the stages in between only delay them), a close bit
+applies from the third cycle after its write response, and a state read
+reflects the directory from a stated cycle after the response
+(``SAMPLE_DELAY``). Only the stalls that the specification states are modelled:
+a fill request waits for zero references and a buffer that is not loading, a
+box waits for a resident buffer and a free slot, and the command stream never
+stops. It has one level, two buffers, two tiles, one slot and three boxes.
+
+It checks the same ownership, data and order properties as the message model,
+that references equal the bound boxes in every cycle, progress, and that a fill
+sent by the close-bit protocol never waits for references.
+
+What it found:
+
+- A box can bind to a buffer in the same cycle in which a fill request for
+  that buffer is granted: the oldest unbound box retries as the request reaches
+  the binding stage, and both read the same references
+  (``dispatch_pipeline_no_bind_priority``). The box is older than the request,
+  so it must get the old tile, and the grant overwrote it. This needs software
+  that does not follow the protocol, but ownership must hold for any software.
+- If a state read after a ``TILE_CLOSE`` write reflects the directory only as of
+  the second cycle after the write response, a box bound in that cycle is not
+  counted. Software reads zero references and sends the tile, and the fill waits
+  for that box (``dispatch_pipeline_early_sample``). A read issued after the
+  write response returns its data at least four core cycles later, and a
+  counter read reflects about two cycles before that, so the specification's
+  timings allow this case.
+
+With the decisions below, ``dispatch_pipeline`` and
+``dispatch_pipeline_any_software`` find no error. The model leaves out the
+second level (its effect on progress is in the message model), the slot count,
+the lengths of the fill and the read, the queue memory and resets.
+
+Decisions
+~~~~~~~~~
+
+The models assume the following rules. They are additions or corrections to
+the interface specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Section of the interface specification
+     - Check that needs it
+   * - A buffer whose fill request waits for its grant takes no new binding.
+     - Tile binding
+     - ``directory_as_written``
+   * - A fill request is not granted in a cycle in which a box binds to its
+       buffer. The request then waits for that reference.
+     - Tile loading
+     - ``dispatch_pipeline_no_bind_priority``
+   * - Software clears a close bit only after the tile's last beat has been
+       accepted by the fill port, not when the buffer reads loading or
+       resident.
+     - Tile loading
+     - ``directory_as_written``, ``directory_clear_on_state``
+   * - A ``BUFFER_STATE`` read whose address is accepted after a ``TILE_CLOSE``
+       write response shows every reference made before the close bit
+       applied (it reflects the directory from the third core cycle after the
+       response or later).
+     - Register port, and Ordering and shared resources
+     - ``dispatch_pipeline_early_sample``
+   * - While software waits for a buffer's references to clear, it keeps
+       loading the tiles that older boxes need.
+     - Tile loading
+     - ``directory_waiting_software``
+   * - A request that is not granted holds the fill port until its buffer
+       has no references and is not loading (the text names only the
+       references).
+     - Tile loading
+     - ``dispatch_pipeline``
+
+Test cases from the counterexamples
+-----------------------------------
+
+Each counterexample becomes a testbench case. Expected packets come from the
+reference model for the tile that each box is allowed to bind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Scenario
+     - Expected outcome
+   * - Binding order
+     - Two level-0 boxes arrive whose tile is not loaded. A tile is loaded into
+       level-0 buffer 0 and a younger level-0 box inside it arrives. A second
+       tile is then sent to buffer 0 by the close-bit protocol, and finally the
+       older boxes' tile into buffer 1.
+     - The younger box stays unbound: ``BUFFER_STATE[0]`` shows no reference
+       and the second tile is granted at once. All three packets leave in
+       arrival order, bit exact for the tiles they bind.
+   * - Held fill stops every level
+     - A level-1 box arrives whose tile is not loaded. Six level-0 boxes
+       arrive inside the resident tile of level-0 buffer 0, so five fill the
+       level's slots and the sixth keeps a reference. A tile is sent to level-0
+       buffer 0 without its close bit, and after it the level-1 tile.
+     - ``STATUS[2]`` is set, ``fill_ready`` falls once the fill buffer is full,
+       and no packet leaves for as long as the test waits. After ``rst_n``
+       alone, the same traffic under the close-bit protocol, with the level-1
+       tile sent while buffer 0 still has its reference, completes bit exact
+       with ``STATUS[2]`` never set.
+   * - Replacing a resident tile
+     - By the protocol, a resident tile of level-0 buffer 0 is replaced by one
+       with the same tag and origin and different data. Boxes inside it are
+       sent before the close write, between the write and the first beat, and
+       right after the first beat. The close bit is cleared after the tile's
+       last beat.
+     - Boxes sent after the first beat give the new tile's results, boxes
+       bound before the close bit applied give the old tile's, and boxes in
+       between give one of the two. ``STATUS[2]`` is never set and
+       ``fill_ready`` does not fall beyond the fill buffer's own stalls.
+   * - Binding and grant in one cycle
+     - Level-0 boxes wait unbound because buffer 0, which holds their tile, is
+       closed. Software clears the bit and sends a new tile to buffer 0 without
+       closing it again, sweeping the offset between the clear and the first
+       beat over -8 to +8 cycles.
+     - Every packet equals the reference result for the old tile or for the
+       new one, never a mixture. A box bound to the old tile delays the fill
+       until its last read. No packet is lost.
+   * - State read right after a close write
+     - Level-0 boxes into buffer 0 arrive one per cycle. ``TILE_CLOSE[0]`` is
+       written, ``BUFFER_STATE[0]`` is read as soon as the write response
+       arrives, and the tile is sent as soon as a read shows no references.
+       The end of the box stream is swept across the write.
+     - Whenever a read shows no references, the fill is granted without a
+       hold: ``STATUS[2]`` stays 0.
+   * - Stream back-pressure
+     - ``res_tready`` falls for one to four cycles at every beat position of a
+       packet, including between one-beat error packets sent back to back.
+     - No beat is lost, repeated or reordered, a beat stays on the port while
+       ``res_tready`` is low, and with ``res_tready`` high a complete packet
+       follows the previous one with no idle cycle.
+
+Testbench
+---------
+
+The self-checking top-level testbench is described here when it is written.
