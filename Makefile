@@ -1,0 +1,65 @@
+LEVELS = level_slice dispatch_reorder crop_engine
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+# The RTL files of a level, as its design file lists them
+rtl_files = $(shell $(PYTHON) -c 'import glob, json, sys; print(" ".join(f for p in json.load(open(sys.argv[1]))["files"] for f in sorted(glob.glob(p))))' designs/$(1).json)
+
+-include tools/synthesis.mk
+-include flow/layout.mk
+-include tb/bench.mk
+-include model/model.mk
+
+.PHONY: all synth early check-lock signoff-ci signoff clean bench model golden
+.PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+
+# Every result that the checkout can build, as far as the flow goes
+all: synth $(if $(wildcard flow/layout.mk),layout)
+
+# SYNTHESIS
+synth: $(addprefix synth-,$(LEVELS))
+
+$(addprefix synth-,$(LEVELS)): synth-%: build/%/synth.v
+	$(PYTHON) scripts/vt_share.py $<
+
+# SIGN-OFF
+check-lock:
+	$(SIGNOFF) lock
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock --out build/signoff_lock_$$level || exit 1; \
+	done
+
+# Constraints and taps of a level, on its placed DEF once the flow has one, else on its netlist
+early: $(addprefix early-,$(LEVELS))
+
+$(addprefix early-,$(LEVELS)): early-%: build/%/synth.v
+	$(SIGNOFF) run signoff/$*.toml --early $(or $(wildcard build/$*/place/placed.def),$<) --out build/signoff_early_$*
+
+signoff-ci:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff_ci_$$level || exit 1; \
+	done
+	$(MAKE) early
+
+# Partitions first, since the top needs their passed runs
+signoff: all
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff_$$level || exit 1; \
+	done
+
+# TESTS AND MODEL
+ifeq ($(wildcard tb/bench.mk),)
+bench:
+	@echo "bench: tb/bench.mk is missing" >&2; exit 1
+endif
+
+ifeq ($(wildcard model/model.mk),)
+model golden:
+	@echo "$@: model/model.mk is missing" >&2; exit 1
+endif
+
+clean:
+	rm -rf $(addprefix build/,$(LEVELS)) build/signoff_*

@@ -1,0 +1,924 @@
+Implementation
+==============
+
+The crop engine is built in three levels. ``level_slice`` and
+``dispatch_reorder`` are hardened partitions, each synthesized, laid out and
+signed off on its own, and ``crop_engine`` places four copies of the first and
+one of the second as blocks beside its own logic. The make targets are those of
+the root ``Makefile``, and "Tools" (Steps) names the program behind each of
+them.
+
+Synthesis
+---------
+
+Each level is synthesized alone, at full size, from the RTL files that its
+design file (``designs/LEVEL.json``) lists and against its functional
+constraints. ``make synth-LEVEL`` writes ``build/LEVEL/synth.v`` and then counts
+the cells by threshold voltage with ``scripts/vt_share.py``, which fails the
+target if SLVT cells are more than 32% of the cells. The same script reads a
+placed or routed DEF. The top is synthesized with ``level_slice`` and
+``dispatch_reorder`` as black boxes, since their timing reaches the top
+through their own views at layout.
+
+- Synthesis maps to the slow corner (SS, 0.63 V, 100 C) and may use LVT, RVT
+  and SLVT cells. The leakier twin of each cell is priced higher, so SLVT
+  stays on the paths that need it.
+- Synthesis aims at a late derate of 10%, 5% more than sign-off, to leave room
+  for what placement loses.
+- Registers keep the names and polarity of the RTL, and equal or constant
+  registers are not merged, so that the comparison with the RTL can pair them.
+  This costs a few percent of cells.
+- Every flop is a DFFHQN, because the scan stage swaps each for the SDFH flop
+  of the same drive and threshold voltage. Flops without a scan twin (DFFHQx4,
+  the DFFLQ family and the flop with set and reset) are barred.
+- The clock gates are those that the RTL places through its ``clock_gate``
+  wrapper, with ``scan_en`` on their test enable, and every other ICG cell is
+  barred. Asked to infer gates of its own in the dispatch partition, synthesis
+  placed none, as none could be placed with the registers kept or none would
+  save more than it cost.
+- ``make equiv-LEVEL`` proves the netlist equal to the RTL, with the macros
+  and, at the top, the partitions compared at their pins.
+
+.. list-table:: Synthesis at ``CHANNELS`` = 16 (estimated wires, ideal clocks)
+   :header-rows: 1
+
+   * - Figure
+     - ``level_slice``
+     - ``dispatch_reorder``
+     - ``crop_engine``
+   * - Cells (macros and blocks aside)
+     - 41,436
+     - 26,220
+     - 17,720
+   * - Logic cells (buffers and ties aside)
+     - 40,880
+     - 26,211
+     - 17,711
+   * - Flops
+     - 8,280
+     - 9,822
+     - 9,045
+   * - Clock gates
+     - 96
+     - 124
+     - 59
+   * - Macros and blocks
+     - 16
+     - 11
+     - 5
+   * - SLVT share
+     - 7.0 %
+     - 4.0 %
+     - 1.1 %
+   * - Estimated slack at 714 ps
+     - +8 ps
+     - 0 ps
+     - 0 ps
+   * - Cells in the plan
+     - 62,000
+     - 35,000
+     - 25,000
+   * - Planned cells of the limits
+     - 124,000
+     - 70,000
+     - 50,000
+
+The slack is synthesis's own estimate of the layout, with buffers on the wide
+nets that it leaves to placement and with the 10% derate. Timed with ideal
+clocks and no such buffers, the worst paths miss by 61 ps in the slice (a
+column factor through the weight multiply, and the partition's ``rst_n``
+spread to the fill counters) and by 291 ps in the dispatch partition (a box's
+image tag, compared against every tile buffer), so placement must buffer these
+nets. The top's worst such path, into an event counter, misses by 3 ps. Paths
+through the SRAMs rest on their typical view and are estimates.
+
+``CHANNELS`` = 16 is the most that the architects accept, and the slice still
+comes to about two thirds of the planned 62,000 cells, so ``CHANNELS`` stays at
+16. Every level is far below the 1.5 times its planned cells that sign-off
+allows.
+
+Constraints
+-----------
+
+Each level has one constraint file for each mode in ``constraints/``
+(``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``). They share ``common.sdc``, which
+holds the derates and the drive and load of the ports. Times are in ps and
+capacitances in fF, the units of the ASAP7 libraries. Each file is arranged by
+clock, test pins, derates and then interface.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - 714 ps
+     - 10 ns
+   * - ``lite_clk`` (top only)
+     - 1428 ps
+     - 10 ns
+
+``lite_clk`` is ``clk`` divided by two in the SoC with rising edges aligned, so
+both clocks start at time zero and every path between them is timed. There are
+no clock groups. Setup uncertainty is 21 ps and hold uncertainty 8 ps in both
+modes. In ``func`` the case analysis holds ``scan_en`` and ``test_mode`` at 0.
+In ``shift`` it holds both at 1, so every flop takes its scan input and every
+clock gate is open.
+
+Derates
+~~~~~~~
+
+Cells and nets are derated by 5%, early and late. The SRAM macros have only a
+typical view, so their cell delays take 10% instead. The partitions' own
+views are written for each corner and take the 5% of the cells at the top.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the registers. Each file sources
+the sign-off helper and sets its port delays with ``at_mean_arrival``, which
+names a register near the mean arrival as reference once the clock tree is
+built. Every minimum delay is 0.
+
+.. list-table:: Top ports in ``func``
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input and output delay
+   * - Descriptor
+     - ``desc_*``
+     - ``clk``
+     - 300 ps
+   * - Fill
+     - ``fill_*``
+     - ``clk``
+     - 357 ps
+   * - Result stream
+     - ``res_*``
+     - ``clk``
+     - 393 ps
+   * - Register port
+     - ``axil_*``
+     - ``lite_clk``
+     - 714 ps
+   * - Scan
+     - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 357 ps
+
+The fill and result budgets are those of the revised floorplan. They are
+stricter than the 285 ps of the first floorplan, and we close both revisions
+against them, so that the change order moves only pins and wires. In
+``shift`` every port of every level has 4 ns (40% of the period), the scan
+ports included. The functional ports are idle then, and the budget keeps them
+timed before the chains are stitched.
+
+We drive every input, clocks included, with ``BUFx4_ASAP7_75t_R`` and load every
+output with 4 fF. The SoC drives the engine's ports from its own registers and
+buffers of moderate strength, and a BUFx4 (drive 4, input 0.54 fF) is such a
+buffer, below the limit of 8 that sign-off sets. The load is the input of one
+register in the SoC (0.56 fF for a DFFHQNx1) and about 20 um of wire at
+0.17 fF/um, the distance from a port to the first register or buffer beside
+it.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every partition port but ``clk`` and ``rst_n`` is registered inside the
+partition beside its pin, and its other end is a register of the top. We split
+the 714 ps of such a path as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Time
+     - What it covers
+   * - The top's
+     - 286 ps (40%)
+     - the top's register or wire on the far side of the pin, set as the
+       partition's input and output delay
+   * - The partition's
+     - 428 ps (60%)
+     - the path from the pin to the partition's register, or from the register
+       to the pin, with setup and uncertainty
+
+The partitions' ``rst_n`` comes from the top's synchronizer and is a
+synchronous input like the others. It is not registered at the pin, and its
+428 ps cover the spread to the control registers.
+
+Resets and exceptions
+~~~~~~~~~~~~~~~~~~~~~
+
+The raw ``rst_n`` and ``lite_rst_n`` of the top are asynchronous and reach only
+the first stage of their two-flop synchronizers. Each has no input delay, a
+``set_max_delay -ignore_clock_latency`` of one period of its clock (10 ns in
+``shift``) from the pin, and no hold check. The sign-off configuration lists
+them as the crossing scheme ``reset`` in ``func``. In ``shift`` the
+synchronizer flops take scan data, so the configuration lists them as
+``other`` there.
+
+These are all the exceptions, and each has its reason in a comment above it.
+
+- ``set_case_analysis`` on ``scan_en`` and ``test_mode`` in each mode.
+- ``set_max_delay`` and ``set_false_path -hold`` from each raw reset pin at the
+  top.
+
+Floorplan and placement
+-----------------------
+
+Each partition is laid out by stage scripts in ``flow/scripts``, which the
+router runs one stage at a time. A stage opens the database of the stage before
+it and saves its own under ``build/LEVEL/STAGE/``, so a changed script reruns
+the flow from its stage on. Settings that all levels share are in
+``flow/settings.tcl``, and each level's own are in ``flow/LEVEL/config.tcl``.
+``make layout-LEVEL`` runs the stages, draws the pictures, writes the views and
+checks the result. Every run of the router uses four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - What it does
+   * - Floorplan
+     - ``floorplan.tcl``
+     - reads the netlist and constraints, sizes the outline, places the
+       macros and pins, cuts the rows
+   * - Power grid
+     - ``power.tcl``
+     - builds the grid and its M6 supply pins
+   * - Taps
+     - ``taps.tcl``
+     - places the tap and end-cap cells
+   * - Scan
+     - ``scan.tcl``
+     - swaps the flops for scan flops, places once, stitches eight chains
+   * - Placement
+     - ``place.tcl``
+     - timing-driven placement, design repair, legalization, reports, one
+       global route for congestion
+   * - Views
+     - ``views.tcl``
+     - abstract LEF, and a timing model for each corner
+
+Outline
+~~~~~~~
+
+Utilization is the area of the standard cells, taps and scan flops over the
+area of the placement rows, before the clock tree and repair. The floorplan
+script writes the cell inventory of the netlist, and ``flow/floorplan.py``
+works the outline out from it.
+
+- Each DFFHQN flop counts at the area of its SDFH twin, which the scan stage
+  puts in its place.
+- The macros are placed in the trial outline, and the rows are cut around them
+  as the router cuts them: a 2 um halo around each macro, and no row piece under
+  14 um, because such a piece beside a macro gets no tap.
+- Taps and end caps are counted on the row pieces that remain.
+- One side of the die is set and the other grows by whole rows or sites until
+  the rows hold the cells at the target utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Target
+     - Set side
+     - Core margin
+   * - ``level_slice``
+     - 63 %
+     - width over height 2.08
+     - 2.16 um
+   * - ``dispatch_reorder``
+     - 62 %
+     - height 250 um
+     - 2.16 um
+
+A macro whose base lies on a multiple of 2.16 um sits on a row boundary and has
+its M4 pins on M4 tracks, so the core margin is 2.16 um and the macros that
+stand on the core's edge stay on that grid.
+
+The dispatch strip was planned at 63 um wide. A 2x2 group with its halo takes
+45.5 um of it, which leaves a 13.2 um column of logic beside the groups, too
+narrow for taps, so its rows would be lost. We therefore hold the strip at
+250 um tall, as the pocket above it in the top requires, and let its width
+follow from the utilization.
+
+Macros
+~~~~~~
+
+Macros are found by master name and assigned to blocks by instance name, with
+the patterns of ``macro_blocks``. All 139 signal pins of a macro lie on one
+42 um side on M4. In a 2x2 block the left column is mirrored (MY) and the right
+column is R0, so both face a pin channel of 10 um. Macros are never rotated.
+The channel is narrower than 14 um, so it holds no rows, and the placer puts no
+cell there.
+
+- In ``level_slice`` the four parity banks stand along the south edge, west to
+  east in the order (even row, even column), (even, odd), (odd, even),
+  (odd, odd). The outer blocks are flush with the core's west and east edges,
+  and the gaps between blocks (22 um) hold rows. In each block tile 0 is the
+  lower row and tile 1 the upper, and macro 0 of a bank word is the left
+  column.
+- In ``dispatch_reorder`` the groups stand against the east edge, levels 0 and
+  1 at the north end (10.8 um below the edge, which leaves room for the stream
+  output) and levels 2 and 3 at the south end. Each level's two macros form
+  one row of its group, the lower level below. The three queue macros are
+  stacked in R0 at the middle of the east edge, with their pins facing west.
+  The logic column west of the groups is 23 um wide at present.
+
+Pins
+~~~~
+
+Every port is placed by script on its group's edge (``pin_groups``).
+``flow/floorplan.py`` spreads each group evenly over its stretch of the edge, on
+every second track of the edge's layers, in the order of its patterns and bits.
+North and south pins are on M5, west and east pins on M4 and M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge and stretch
+     - Ports
+   * - ``level_slice``
+     - north, 6 to 44 % from the west
+     - fill port
+   * -
+     - north, 44 to 49 %
+     - box command, ``box_taken``, ``read_done``, ``read_buffer``
+   * -
+     - north, centre
+     - ``clk``
+   * -
+     - north, 51 to 55 %
+     - ``rst_n`` and the scan ports
+   * -
+     - north, 55 to 94 %
+     - result word and ``res_credit``
+   * - ``dispatch_reorder``
+     - north, 5 to 95 %
+     - stream output (``out_*``)
+   * -
+     - west, 40 to 28 % from the south
+     - results of slices 2 and 3
+   * -
+     - west, 40 to 49.5 %
+     - command, ``fill_grant``, configuration, ``rst_n``, scan
+   * -
+     - west, centre
+     - ``clk``
+   * -
+     - west, 50.5 to 60 %
+     - box commands, slice status, credits, directory state
+   * -
+     - west, 72 to 60 %
+     - results of slices 0 and 1
+
+The slice's north edge faces the spine in the top, and upper slices are
+mirrored with MX there. The fill pins lie west, where the fill bus arrives, and
+the result pins east, towards the dispatch partition.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width
+     - Pitch
+   * - M1, M2
+     - rails along the rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - vertical straps, VDD and VSS
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - horizontal straps, VDD and VSS, supply pins
+     - 0.288 um
+     - 5.4 um
+
+The M5 straps run over the macros and drop onto their M4 supply bars through a
+macro grid with the 2 um halo. The M6 straps are the partition's supply pins,
+which the top feeds from its own grid. Nothing in a partition lies above M6.
+The closing notes ask for a wider cut pitch only on vias from M6 up, which the
+top builds, so the partitions keep the default vias. ``global_connect`` joins
+every cell's supply pins after the grid, the taps and the scan swap.
+
+Taps
+~~~~
+
+``TAPCELL_ASAP7_75t_R`` is placed in a checkerboard at a 25 um distance and as
+the end cap of every row piece, which keeps every cell within 13 um of a tap
+along its wells. Sign-off allows 30 um.
+
+Scan
+~~~~
+
+The scan stage swaps every DFFHQN flop for the SDFH flop of the same drive and
+threshold voltage, with ``SE`` on ``scan_en``. ``SI`` is first tied to the
+flop's own output, so that it pulls on nothing in the first placement. Any
+other register kind stops the stage. ``scripts/utilization.py`` measures the
+utilization on the swapped netlist, taps included, and the stage fails if it is
+more than half a point off target.
+
+After a first global placement the flops are ordered along a serpentine of
+10 um bands, west to east and back, and cut into eight chains of equal length
+from ``scan_in[k]`` to ``scan_out[k]``. A chain never ends on a synchronizer's
+first stage. The buffers and ties that drove the RTL's constant scan outputs are
+removed. SDFH has only a QN output, so every chain inverts between flops.
+
+Placement
+~~~~~~~~~
+
+Placement is timing-driven and routability-driven at a density of 0.68, with
+the functional constraints read, so derates and uncertainty are the SDC's.
+``repair_design``, legalization and ``check_placement`` follow. Setup and hold
+are reported at the slow corner on estimated wires with ideal clocks. The
+placed design is saved and written as ``build/LEVEL/place/placed.def``. One
+global route of the placed design then gives the overflow, and its segments
+feed ``flow/congestion.py``, which maps demand over tracks for each 2.16 um
+square. The routes are not kept.
+
+Repair may not resize the scan flops or add registers or clock gates. Resizing
+the scan flops was tried on the slice and lost 17 ps of worst slack on average
+over three seeds.
+
+Views
+~~~~~
+
+The views for the top are written from the placed database under
+``build/LEVEL/views/``: ``abstract.lef`` (outline, pins, obstructions and M6
+supply pins), ``slow.lib`` and ``fast.lib``. Each timing model comes from a
+session with only its corner's libraries, since a session with both gives the
+fast model the slow clock-to-output. The constraints are copied without their
+``set_driving_cell`` lines, which would otherwise add the clock port's driver
+into every arc.
+
+Checks
+~~~~~~
+
+``scripts/check_floorplan.py`` holds the placed DEF and the settings to the
+targets, and exits non-zero on any miss: utilization at the floorplan (from the
+swapped DEF, within half a point), macro orientation (R0 or MY), macros inside
+the die, no cell and no row in a macro's halo, every pin on its group's edge
+and layers, no signal or supply wire above M6, and eight chains that cover
+every scan flop once without ending on a synchronizer. A chain may pass
+buffers, inverters, lockup latches and the same chain of a hardened partition.
+For the top, settings for channel widths and the M7 reservation add those
+checks.
+``make check-floorplan-LEVEL`` runs it.
+
+Results
+~~~~~~~
+
+The figures come from the first netlists of the partitions' RTL, at the slow
+corner with estimated wires and ideal clocks. The SRAM model is typical only, so
+paths through macros are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``level_slice``
+     - ``dispatch_reorder``
+   * - Cells in the netlist
+     - 41,755
+     - 25,994
+   * - Die
+     - 244.30 x 117.45 um
+     - 72.90 x 250.02 um
+   * - Core
+     - 239.98 x 113.13 um
+     - 68.58 x 245.70 um
+   * - Rows
+     - 11,126 um2
+     - 8,602 um2
+   * - Utilization at the floorplan
+     - 63.04 %
+     - 61.98 %
+   * - Setup WNS, TNS
+     - -88.8 ps, -4,719 ps
+     - -4.9 ps, -8 ps
+   * - Hold WNS (ideal clocks)
+     - -6.5 ps
+     - -6.6 ps
+   * - Global-route overflow
+     - 0
+     - 0
+   * - Wall time of floorplan, grid, taps, scan, placement
+     - 1, 1, 1, 4, 15 s
+     - 1, 0, 1, 3, 10 s
+   * - Wall time of the slow and fast views
+     - 3, 3 s
+     - 3, 2 s
+
+The slice misses the placement budget of -36 ps, by amounts that vary from run
+to run (-52 to -105 ps over seeds and a 0.1 um move of the clock pin). Its worst
+paths start at single registers that drive every bank or lane: the weights of
+the interpolator and the tile select of the neighbour swap. A trial with setup
+repair after legalization reached +22 ps, so sizing and buffering can recover
+the miss, but the placement stage leaves that repair to the clock-tree stage.
+The run records (``runs/level_slice_floorplan.rst``) give the paths and the RTL
+changes that remove them. The dispatch partition meets the budget, with three
+endpoints below zero (worst -4.9 ps here, -11.1 ps in an earlier run of the
+same database). Its strip fits the top at its present size but not at the
+planned 35,000 cells, as ``runs/dispatch_reorder_floorplan.rst`` shows.
+The pictures of the placed partitions are ``runs/LEVEL_place.png``.
+
+Top-level floorplan
+-------------------
+
+The top level ``crop_engine`` is laid out by stages of its own and by some of
+the partitions' stages, with the partitions read as hardened blocks through the
+views that their routed databases give. ``make layout-crop_engine`` copies
+those views, runs the stages to the routed database, the GDS and the extracted
+timing, draws the pictures and checks the placed and the routed layout. The
+top's own scripts and settings are in ``flow/crop_engine``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - What it does
+   * - Partition views
+     - ``flow/crop_engine/top.mk``
+     - the abstract LEF and the slow, typical and fast timing models of each
+       partition, renamed after the partition, because the LEF reader names a
+       library after its file
+   * - Floorplan
+     - ``flow/crop_engine/floorplan.tcl``, ``top_floorplan.py``
+     - works out the outline from the partitions, places them by level, makes
+       the rows of the spine and the pocket, places the pins, blocks the
+       reserved M7 tracks
+   * - Power grid
+     - ``flow/crop_engine/power.tcl``
+     - the top's grid up to M9, and the partitions' M6 pins joined to its M7
+       straps
+   * - Taps
+     - ``flow/scripts/taps.tcl``
+     - as in the partitions
+   * - Scan
+     - ``flow/crop_engine/scan.tcl``
+     - swaps the top's flops, locks the port registers beside their pins,
+       stitches eight chains through the top and the partitions
+   * - Placement
+     - ``flow/scripts/place.tcl``
+     - as in the partitions
+   * - Clock tree
+     - ``flow/crop_engine/cts.tcl``, ``clocks.tcl``
+     - buffers the bare ports, builds the trees, delays ``lite_clk`` to
+       ``clk``, repairs setup and hold
+   * - Global route
+     - ``flow/crop_engine/groute.tcl``
+     - global route, repair on its wires, decaps and fillers in the rows
+   * - Detailed route
+     - ``flow/scripts/route.tcl``
+     - as in the partitions: detailed route, fill, checks, DEF and netlist
+   * - Timing
+     - ``flow/crop_engine/timing.tcl``
+     - extraction, then each mode by its own constraints at both corners
+   * - GDS
+     - ``flow/stream.py``
+     - the top's layout with each partition's own GDS in its place
+   * - Pictures and route demand
+     - ``flow/crop_engine/picture.tcl``, ``pictures.py``
+     - the placed and the routed top, a map of route demand over tracks, and
+       the cross-sections of the spine and of the channel west of
+       ``u_dispatch``
+
+Outline
+~~~~~~~
+
+The outline follows from the partitions' routed sizes. Across, the die holds
+two slices, a channel, and the dispatch strip, with each channel as wide as it
+may be, 12 um, rounded down to the partition grid. The height is half the
+width, rounded to whole rows. The south slices stand 1.08 um above the south
+edge, the north slices are flush with the north edge, and the spine takes the
+height that the two slice rows leave. The dispatch strip is flush with the
+east edge and stands as high as a 30 um pocket above it allows.
+
+Partition origins lie on a 0.192 um grid, which puts the dispatch partition's M4
+and M6 pins and the slices' M5 pins on the top's tracks. Mirroring about the x
+axis leaves the M5 pins where they are, so the mirrored slices are on track as
+well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Orientation
+     - Origin (um)
+     - Size (um)
+   * - ``u_slice0``
+     - north-west, level 0
+     - MX
+     - 0, 177.39
+     - 247.10 x 118.80
+   * - ``u_slice1``
+     - north-east, level 1
+     - MX
+     - 259.01, 177.39
+     - 247.10 x 118.80
+   * - ``u_slice2``
+     - south-west, level 2
+     - R0
+     - 0, 1.08
+     - 247.10 x 118.80
+   * - ``u_slice3``
+     - south-east, level 3
+     - R0
+     - 259.01, 1.08
+     - 247.10 x 118.80
+   * - ``u_dispatch``
+     - east edge, below the pocket
+     - R0
+     - 518.02, 16.13
+     - 74.41 x 250.02
+
+The die is 592.43 x 296.19 um, and every channel is 11.90 um wide. The slices
+are found as the instances of ``level_slice`` and placed by the level in their
+name, so every slice faces the spine with its ports and its clock pin at the
+middle of that edge. The spine is 57.5 um high, more than the planned 50 um,
+because the 2:1 outline of the real partitions leaves that much between the
+slice rows.
+
+Rows stand only in the spine and in the pocket, 0.54 um clear of every
+partition edge and one row clear of the north edge. The spine's rows run from
+the west edge to the dispatch partition. The plain channels hold no rows, so no
+cell can be placed there. The 1.08 um band under the south slices holds no
+rows either. It gives the south pins room where they spread beyond the channel
+that they feed.
+
+Pins
+~~~~
+
+Each pin group is placed along the feature that it faces, on every second track
+of the edge's layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge and stretch
+     - Layers
+     - Ports
+   * - west, 3 to 47 % of the spine's height
+     - M4, M6
+     - fill port (311 pins)
+   * - west, middle of the spine
+     - M4, M6
+     - ``rst_n`` and ``clk``, 0.87 um apart
+   * - west, 53 to 97 % of the spine's height
+     - M4, M6
+     - descriptor port (98 pins)
+   * - east, 5 to 95 % of the pocket's height
+     - M4, M6
+     - result stream (165 pins)
+   * - south, centred on the channel between ``u_slice2`` and ``u_slice3``
+     - M5
+     - AXI4-Lite, ``lite_clk``, ``lite_rst_n`` and the scan ports (132 pins)
+
+The 132 south pins need 12.67 um on every second M5 track, so they spread
+about 0.4 um beyond each side of the 11.90 um channel, over the band under the
+slices.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on M2 to M7 and clocks on M4 to M7, and no signal wire or pin is
+above M7. Over a partition only M7 is free, because the partitions' outlines
+block M1 to M6, so every east-west route runs in the spine. The SoC's third of
+the M7 tracks is held by routing blockages over the whole height of the die:
+tracks 0 to 19 of every 60, counted from the west edge, which is 1.28 um in
+every 3.84 um. M8 and M9 carry supply only.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width
+     - Pitch
+   * - M1, M2
+     - rails along the top's rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - vertical straps over the top's regions
+     - 0.12 um
+     - 10.8 um
+   * - M6
+     - horizontal straps over the top's regions
+     - 0.288 um
+     - 10.8 um
+   * - M7
+     - vertical strap pairs in the free tracks, over the whole die
+     - 0.288 um
+     - 7.68 um
+   * - M8
+     - horizontal straps over the whole die
+     - 1.6 um
+     - 21.6 um
+   * - M9
+     - vertical straps over the whole die, the top's supply pins
+     - 1.6 um
+     - 21.6 um
+
+The M5 and M6 straps stop at the partitions, whose outlines block those
+layers. An M7 pair stands in the middle of the free tracks after every second
+reserved group, so no supply wire lies on a reserved track. A macro grid over
+every partition joins its M6 supply pins to the M7 straps, so each partition
+takes its supply from the top's grid, which is fed from its M9 straps. Vias
+between M6 and M7 take a cut pitch of 0.34 by 0.08 um, which keeps V6 spacing
+legal, and vias between M8 and M9 a cut pitch of 0.114 um. ``global_connect``
+joins the partitions' and the cells' supply pins. No stage needs the resistance
+of M8 and M9, so none sets it.
+
+Scan
+~~~~
+
+The scan stage swaps the top's flops for SDFH flops as the partitions' stage
+does. After a first placement it moves every port register to the row place
+nearest its pin and locks it there. A port register is a flop that takes its D
+from an input port, or drives an output port from its QN, through buffers and
+inverters at most. Some registers that a port reaches through logic are
+anchored the same way by ``anchored_registers``, because the placer otherwise
+draws them along the spine towards their other inputs: the descriptor credit
+count and the first stage of the credit return beside ``desc_valid``, the
+second stage of the credit return beside ``u_dispatch``'s credit pins, and the
+stream's packet and error flags beside ``res_tready``. 684 registers are
+locked, 14 of them by anchor.
+
+Chain k runs from ``scan_in[k]`` through its share of the top's ``clk`` flops,
+then through chain k of each partition, in the order in which the netlist joins
+them (``u_slice0``, ``u_slice2``, ``u_slice1``, ``u_slice3``, ``u_dispatch``),
+to ``scan_out[k]``.
+
+- The ``clk`` flops are cut into eight horizontal strips of equal count, by
+  height. A strip's segment starts at the x of the scan inputs, which come up
+  the channel between ``u_slice2`` and ``u_slice3``, runs east to the strip's
+  end and then west to its other end, near ``u_slice0``'s scan pins. Within
+  columns of 10 um the flops alternate north and south, so the pocket is
+  crossed once. The hop from the top's last flop into ``u_slice0`` has to be
+  short, because the partition's scan input keeps its port budget in the
+  functional mode.
+- A lockup latch (``DLLx1``, open while ``clk`` is low) follows every
+  partition, and an AND gate on ``scan_en`` follows each latch. The latch opens
+  at the falling edge, so its path into the next partition's scan input, or to
+  ``scan_out``, could never meet those ports' functional budgets. With
+  ``scan_en`` held low the gate holds its output at 0, which is also what the
+  RTL gives ``scan_out``. The latches are named ``scan_lockup_*`` and the gates
+  ``scan_gate_*``.
+- The 218 ``lite_clk`` flops head chain 0, and a lockup latch clocked by
+  ``lite_clk`` follows them.
+- No segment ends on a synchronizer's first stage: such a tail trades places
+  with the flop before it.
+
+A flop's clock domain is found by tracing its clock pin back through clock
+gates and buffers to a port. Chain 0 holds 1,321 flops of the top and the
+others 1,103 or 1,104.
+
+Placement
+~~~~~~~~~
+
+Placement is the shared stage at a density of 0.60. The pocket and the channel
+mouth over the south pins have no fence: a fence would also keep out the clock
+and repair buffers of their registers, and the nearest other rows are 90 to
+117 um away. The result-stream registers gather in the pocket by their
+connections and are locked beside their pins.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree starts at the west pin in the middle of the spine and runs
+along the spine to the top's register groups and to each partition's clock pin,
+which faces the spine. The partitions stay on ``clk`` while the tree is built.
+The tree builder reads each partition's own insertion from the
+``max_clock_tree_path`` arcs of its timing view (about 233 ps at the slow
+corner) and balances the partition's registers, not its pin, with the top's
+registers. A trial that took the partitions off ``clk``, built the register
+tree alone and hung the partitions on a trunk of their own balanced them as
+well, but the trunk reached the partitions' pins at 290 to 330 ps, and the
+top's registers had to wait for them at 520 to 560 ps. The tree builder's own
+tree ends at about 440 ps.
+
+- The tree builder may copy clock gates. A gate that serves a large group sits
+  high in the tree, and the early clock there costs its enable path more than
+  the port budget leaves: the stream register slice's gate, enabled from
+  ``res_tready`` with a 393 ps input budget, missed by 37 ps before.
+- ``lite_clk`` serves only the register block, whose tree is small and ends
+  near 260 ps. Delay stages ahead of its root, 12 of them at present, bring its
+  registers level with ``clk``'s at the slow corner. They are SLVT buffers,
+  whose delay changes from the slow to the fast corner in the ratio of the
+  clock tree (1.6), so the two clocks stay close at the fast corner too. The
+  last stage is sized to the nearest target, and sized again after the setup
+  repair.
+- Each clock port drives one buffer, and every other port that reaches logic
+  has a buffer of its own, which later repairs leave in place.
+- After the tree the constraints are read again with ``::clock_tree_built``
+  set, so that the port budgets count from the tree's mean arrival, and
+  ``scan_en`` and ``test_mode`` are freed from their case analysis, so that the
+  shift paths get hold repair. The scan gates stay closed in the flow's timing.
+  Setup and then hold are repaired, to 10 ps of hold in hand, and the
+  placement is legalized. On the global routes setup is repaired to 5 ps in
+  hand, and hold repair keeps it there: ``res_tready`` has both a late input
+  budget and hold to meet, and its hold buffers once took its setup to -2 ps
+  after extraction.
+
+Estimates follow the extraction rules in the top's clock tree and route stages.
+The kit's wire values, fitted on dense blocks, gave the top's sparse clock
+wires a third more capacitance than extraction did, which put ``clk`` about
+70 ps later than routed, while ``lite_clk``'s delay stages, cells alone, kept
+their estimate. ``lite_clk`` then came out 31 ps late after routing.
+
+Routing and fill
+~~~~~~~~~~~~~~~~
+
+Global routing runs with the layers above and the reserved M7 tracks blocked,
+then setup, hold and design repair run on its wires, and the incremental route
+follows them. The top's rows are four fifths empty, so they are filled with
+decaps of each threshold voltage, largest first, and fillers for the gaps,
+before detailed routing. That takes about 110,000 instances, a tenth of a fill
+with fillers alone, and the detailed router routes around the decaps' M1.
+Detailed routing then runs as in the partitions, and the router's checker runs
+again over the filled rows. The results are ``build/crop_engine/route/final.def``
+and the netlist ``build/crop_engine/route/final.v``.
+
+The timing stage extracts the routed layout and times each mode by its own
+constraints at the slow and the fast corner, with the partitions by their
+views. The GDS is the top's layout with each partition's own GDS in its cell.
+The kit's cells and the vias that a partition's GDS shares with the top's are
+checked to be drawn alike and taken once.
+
+Checks
+~~~~~~
+
+``scripts/check_top_floorplan.py`` holds the placed and the routed DEF and the
+settings to the floorplan, and exits non-zero on any miss: a die that is not
+2:1 or whose long side is not east-west, a channel between partitions wider
+than 12 um or a row in one, a partition that is not in its place or
+orientation, a pin off its edge, outside the feature that its group faces or
+on another layer, M7 blockages missing or not 20 of every 60 tracks, an M7
+supply wire on a reserved track, signal layers, wires or pins above M7,
+result-stream registers outside the pocket, and chains that do not run from
+``scan_in[k]`` through every partition, each followed by a lockup latch and a
+gate on ``scan_en``, to ``scan_out[k]`` and cover every scan flop.
+``make check-floorplan-crop_engine`` runs it on both DEF files.
+
+Results
+~~~~~~~
+
+The figures come from the top's netlist of ``b76434c`` and the partitions'
+routed views, with extracted wires, propagated clocks, 5% derate, and 21 ps of
+setup and 8 ps of hold uncertainty. The partitions' views rest on a
+typical-only SRAM model, so paths into and out of them are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``crop_engine``
+   * - Cells in the netlist, registers
+     - 17,725, 9,045
+   * - Cells after routing (fill aside), area with taps
+     - 37,226, 5,797 um2
+   * - Die
+     - 592.43 x 296.19 um (ratio 2.000)
+   * - Utilization after placement, after routing (cells and taps)
+     - spine 15.5 %, 19.1 %; pocket 9.1 %, 9.6 %
+   * - Setup WNS, functional mode
+     - 5.1 ps (a lockup latch's input), 13.0 ps at a register, TNS 0
+   * - Hold WNS, both modes
+     - 4.1 ps, TNS 0
+   * - ``clk`` insertion and spread, slow and fast corner
+     - 438 ps and 23 ps, 274 ps and 19 ps
+   * - Port registers, furthest from their mean
+     - 7.2 ps (``clk``), 1.6 ps (``lite_clk``) at the slow corner
+   * - ``lite_clk`` registers against ``clk``'s
+     - -5.5 ps slow, -10.8 ps fast
+   * - Partition registers against the top's
+     - +8 to +15 ps slow, +9 to +21 ps fast
+   * - Global-route overflow, router markers
+     - 0, 0
+   * - Wire
+     - 592,000 um, 3 % of it on M7
+
+``runs/crop_engine_floorplan.rst`` and ``runs/crop_engine_route.rst`` have the
+runs, and the pictures are ``runs/crop_engine_place.png``,
+``runs/crop_engine_congestion.png`` and ``runs/crop_engine_route.png``.

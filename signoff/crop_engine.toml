@@ -1,0 +1,76 @@
+include = "signoff/crop_engine.limits.toml"
+design = "designs/crop_engine.json"
+related_clocks = [["clk", "lite_clk"]]
+
+[files]
+synth = "build/crop_engine/synth.v"
+def = "build/crop_engine/route/final.def"
+gds = "build/crop_engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/crop_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/crop_engine_shift.sdc"]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.357]
+output_ns = [0.0, 0.357]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.v"]
+
+[[macro]]
+name = "level_slice"
+lef = "build/crop_engine/partitions/level_slice.lef"
+gds = "build/level_slice/final.gds"
+lib = { slow = "build/crop_engine/partitions/level_slice_slow.lib", typical = "build/crop_engine/partitions/level_slice_typical.lib", fast = "build/crop_engine/partitions/level_slice_fast.lib" }
+
+[[macro]]
+name = "dispatch_reorder"
+lef = "build/crop_engine/partitions/dispatch_reorder.lef"
+gds = "build/dispatch_reorder/final.gds"
+lib = { slow = "build/crop_engine/partitions/dispatch_reorder_slow.lib", typical = "build/crop_engine/partitions/dispatch_reorder_typical.lib", fast = "build/crop_engine/partitions/dispatch_reorder_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "lite_rst_n"]
+modes = ["func"]
+reason = "each raw reset pin enters a two-flop synchronizer on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "lite_rst_n"]
+modes = ["shift"]
+reason = "in shift the synchronizer flops take scan data and the tester holds both reset pins high"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_awprot", "axil_arprot"]
+reason = "the register port ignores address bits 1:0 and does not check the protection bits"

@@ -1,0 +1,51 @@
+include = "signoff/level_slice.limits.toml"
+design = "designs/level_slice.json"
+
+[files]
+synth = "build/level_slice/synth.v"
+def = "build/level_slice/route/final.def"
+gds = "build/level_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/level_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/level_slice_shift.sdc"]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.286]
+output_ns = [0.0, 0.286]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# The slice has none, but the top's testbench, which tests it where it stands, needs the model.
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every level has the same four scan ports, and this partition has no logic that only test mode uses"
