@@ -10,14 +10,15 @@ rtl_files = $(shell $(PYTHON) -c 'import glob, json, sys; print(" ".join(f for p
 
 -include tools/synthesis.mk
 -include flow/layout.mk
+-include flow/crop_engine/top.mk
 -include tb/bench.mk
 -include model/model.mk
 
-.PHONY: all synth early check-lock signoff-ci signoff clean bench model golden
+.PHONY: all synth early check-lock signoff-ci signoff clean bench model golden ci
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 
 # Every result that the checkout can build, as far as the flow goes
-all: synth $(if $(wildcard flow/layout.mk),layout)
+all: synth layout layout-crop_engine
 
 # SYNTHESIS
 synth: $(addprefix synth-,$(LEVELS))
@@ -63,3 +64,8 @@ endif
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS)) build/signoff_*
+
+# CONTINUOUS INTEGRATION
+# The README's test command: specification checks, testbench, and the flow at full size.
+ci:
+	bash scripts/ci.sh

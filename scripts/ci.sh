@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Every CI step runs even after a failure; the run fails if any step failed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name  $((SECONDS - start)) s"
+    tail -25 "$log" | sed 's/^/      /'
+  fi
+}
+
+# SPECIFICATION AND TESTBENCH
+step lock          signoff lock
+step model_tests   python3 -m pytest -q tests
+for level in level_slice dispatch_reorder crop_engine; do
+  step "signoff_function_$level" \
+    signoff run "signoff/$level.toml" --only lock,design,bench${CI_MUTANTS:+,mutants} --out "build/signoff_ci_$level"
+done
+
+# FLOW AT FULL SIZE
+step synthesis     make synth
+step layout        make -j2 layout
+step layout_top    make layout-crop_engine
+step equivalence   make equiv-final
+for level in level_slice dispatch_reorder crop_engine; do
+  step "floorplan_$level" make "check-floorplan-$level"
+  step "early_$level"     make "early-$level"
+done
+
+echo
+if ((failed > 0)); then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+((failed == 0))
