@@ -31,8 +31,10 @@ Clocks and resets
 Every flop uses a synchronous reset. A reset pin takes effect on the second
 rising edge of its clock after it is sampled low, and its release likewise.
 While a domain is in reset, no port of that domain accepts a transfer. The
-ready outputs fall at the edge at which the synchronized reset takes effect, so
-a transfer offered at that edge is not taken.
+ready outputs are still high in the cycle before the edge at which the
+synchronized reset takes effect and low from that edge until the reset ends; a
+handshake completed at that edge is discarded with the rest of the domain's
+state.
 
 Descriptor port
 ---------------
