@@ -36,6 +36,7 @@ done
 step synthesis     make synth
 step layout        make -j2 layout
 step layout_top    make layout-crop_engine
+step flow_results  python3 scripts/check_flow_results.py
 step equivalence   make equiv-final
 for level in level_slice dispatch_reorder crop_engine; do
   step "floorplan_$level" make "check-floorplan-$level"
