@@ -900,8 +900,10 @@ typical-only SRAM model, so paths into and out of them are estimates.
      - 37,226, 5,797 um2
    * - Die
      - 592.43 x 296.19 um (ratio 2.000)
-   * - Utilization after placement, after routing (cells and taps)
-     - spine 15.5 %, 19.1 %; pocket 9.1 %, 9.6 %
+   * - Utilization of the spine, after placement and after routing
+     - 15.5 %, 19.1 % (cells and taps)
+   * - Utilization of the pocket, after placement and after routing
+     - 9.1 %, 9.6 %
    * - Setup WNS, functional mode
      - 5.1 ps (a lockup latch's input), 13.0 ps at a register, TNS 0
    * - Hold WNS, both modes
@@ -914,6 +916,9 @@ typical-only SRAM model, so paths into and out of them are estimates.
      - -5.5 ps slow, -10.8 ps fast
    * - Partition registers against the top's
      - +8 to +15 ps slow, +9 to +21 ps fast
+   * - Sign-off (slack, clocks, electrical, routing, placement, macros,
+       grid)
+     - every item passes: setup +10.8 ps, hold +4.9 ps, port skew 8.2 ps
    * - Global-route overflow, router markers
      - 0, 0
    * - Wire

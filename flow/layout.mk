@@ -14,7 +14,8 @@ layout: $(addprefix layout-,$(LAYOUT_LEVELS))
 # The routed partition, its GDS, timing, pictures and views for the top
 $(addprefix layout-,$(LAYOUT_LEVELS)): layout-%: build/%/final.gds build/%/timing/final.spef \
     build/%/place/placed.png build/%/place/congestion.png build/%/route/routed.png \
-    build/%/views/slow.lib build/%/views/fast.lib build/%/views/abstract.lef check-floorplan-%
+    build/%/views/slow.lib build/%/views/typical.lib build/%/views/fast.lib build/%/views/abstract.lef \
+    check-floorplan-%
 
 $(addprefix place-,$(LAYOUT_LEVELS)): place-%: build/%/place/placed.def
 
@@ -31,7 +32,7 @@ $(addprefix check-floorplan-,$(LAYOUT_LEVELS)): check-floorplan-%: build/%/place
     floorplan/floorplan.odb power/power.odb taps/taps.odb scan/scan.odb scan/swapped.def \
     place/place.odb place/placed.def place/placed.png place/congestion.png cts/cts.odb groute/groute.odb \
     route/route.odb route/final.def route/final.v route/routed.png timing/final.spef final.gds \
-    views/slow.lib views/fast.lib views/abstract.lef))
+    views/slow.lib views/typical.lib views/fast.lib views/abstract.lef))
 
 .SECONDEXPANSION:
 
@@ -84,15 +85,20 @@ build/%/final.gds: build/%/route/final.def flow/stream.py
 	  || { tail -20 build/$*/route/stream.log; exit 1; }
 
 # VIEWS
-# Each corner is written in a session of its own.
+# Each corner is written in a session of its own, one after the other. Sign-off
+# times the top at the typical corner too.
 build/%/views/slow.lib build/%/views/abstract.lef &: build/%/route/route.odb build/%/timing/final.spef \
     flow/scripts/views.tcl
 	rm -f build/$*/views/runtime.txt
-	$(call pnr_stage,$*,views,slow,CORNER=SS)
+	$(call pnr_stage,$*,views,slow,CORNER=SS VIEW=slow)
+
+build/%/views/typical.lib: build/%/route/route.odb build/%/timing/final.spef flow/scripts/views.tcl \
+    build/%/views/slow.lib
+	$(call pnr_stage,$*,views,typical,CORNER=TT VIEW=typical)
 
 build/%/views/fast.lib: build/%/route/route.odb build/%/timing/final.spef flow/scripts/views.tcl \
-    build/%/views/slow.lib
-	$(call pnr_stage,$*,views,fast,CORNER=FF)
+    build/%/views/typical.lib
+	$(call pnr_stage,$*,views,fast,CORNER=FF VIEW=fast)
 
 # PICTURES
 build/%/place/placed.png: build/%/place/placed.def flow/scripts/picture.tcl

@@ -17,6 +17,16 @@ def load_settings(level):
     return tcl
 
 
+def shapes(layout, cell):
+    """The outlines of the cell's own shapes by layer and datatype, in microns."""
+    found = set()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        for shape in cell.shapes(index).each():
+            found.add((info.layer, info.datatype, str(shape.bbox().to_dtype(layout.dbu))))
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description="GDS of a routed DEF, with the cells' own layouts merged in.")
     parser.add_argument("--level", required=True)
@@ -25,12 +35,13 @@ def main():
     args = parser.parse_args()
     tcl = load_settings(args.level)
 
-    # The LEF paths are given whole, since the technology's own are relative and
-    # would be looked for beside the DEF, which loses every via without an error.
+    # The LEF paths are given whole, since relative ones would be looked for
+    # beside the DEF, which loses every via, or places a mirrored block by a
+    # dummy outline, with only a warning.
     technology = db.Technology()
     technology.load(tcl.eval("set klayout_technology"))
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = list(tcl.splitlist(tcl.eval("set all_lefs")))
+    options.lefdef_config.lef_files = [str(Path(lef).resolve()) for lef in tcl.splitlist(tcl.eval("set all_lefs"))]
     options.lefdef_config.read_lef_with_def = False
 
     layout = db.Layout()
@@ -45,6 +56,28 @@ def main():
             cell.clear()
     for path in tcl.splitlist(tcl.eval("set cell_gds")):
         layout.read(path)
+
+    # HARDENED BLOCKS
+    # A block of the level comes from the DEF as an outline too, and its own GDS
+    # fills it. The kit's cells and the vias that the block's GDS shares with the
+    # layout are taken from the layout, once they are seen to be drawn alike.
+    blocks = tcl.splitlist(tcl.eval("set block_gds")) if tcl.eval("info exists block_gds") == "1" else []
+    skip_shared = db.LoadLayoutOptions()
+    skip_shared.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+    for path in blocks:
+        block = db.Layout()
+        block.read(path)
+        name = block.top_cell().name
+        if layout.cell(name) is None:
+            sys.exit(f"stream: {path} holds {name}, which the layout does not place")
+        differ = [cell.name for cell in block.each_cell()
+                  if cell.name != name and layout.cell(cell.name) is not None
+                  and shapes(block, cell) != shapes(layout, layout.cell(cell.name))]
+        if differ:
+            sys.exit(f"stream: {path} draws {len(differ)} shared cells otherwise, such as {differ[0]}")
+        layout.cell(name).ghost_cell = True
+        layout.read(path, skip_shared)
+        print(f"stream: {name} from {path}")
 
     used = [layout.cell(index) for index in top.called_cells()]
     empty = [cell.name for cell in used if cell.is_empty()]

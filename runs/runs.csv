@@ -26,3 +26,25 @@ dispatch-r3,dispatch_reorder,route,24.9,0,6.0,0,0,,79ba298
 dispatch-r4,dispatch_reorder,route,35.2,0,6.9,0,0,6046,2ecd47a
 slice-r4-signoff,level_slice,signoff,15.6,0,6.8,,0,7918,79ba298
 dispatch-r4-signoff,dispatch_reorder,signoff,40.3,0,6.7,,0,6046,2ecd47a
+top-p4,crop_engine,place,44.5,0,20.0,0,,4721,b76434c
+top-c1,crop_engine,cts,-58.5,-668,5.0,,,,b76434c
+top-c2,crop_engine,cts,-49.0,-267,6.0,,,,b76434c
+top-r1,crop_engine,cts,1.7,0,6.0,,,,b76434c
+top-r1,crop_engine,groute,0.0,0,6.8,0,,,b76434c
+top-r1,crop_engine,route,0.0,0,-18.0,0,0,,b76434c
+top-r2,crop_engine,groute,8.6,0,5.0,0,,,b76434c
+top-r2,crop_engine,route,0.0,0,-10.7,0,0,,b76434c
+top-r3,crop_engine,cts,-0.4,-0.4,5.3,,,,b76434c
+top-r3,crop_engine,groute,1.3,0,7.1,0,,,b76434c
+top-r3,crop_engine,route,3.0,0,1.3,0,0,,b76434c
+top-r4,crop_engine,cts,4.3,0,9.9,,,,b76434c
+top-r4,crop_engine,groute,4.2,0,10.7,0,,,b76434c
+top-r4,crop_engine,route,6.6,0,2.9,0,0,5751,b76434c
+top-r5,crop_engine,route,6.6,0,2.9,0,0,5751,b76434c
+top-r6,crop_engine,cts,1.6,0,8.4,,,,b76434c
+top-r6,crop_engine,groute,0.6,0,10.3,0,,,b76434c
+top-r6,crop_engine,route,-2.2,-2,1.7,0,0,,b76434c
+top-r7,crop_engine,cts,1.6,0,8.4,,,,b76434c
+top-r7,crop_engine,groute,3.0,0,10.6,0,,,b76434c
+top-r7,crop_engine,route,5.1,0,4.1,0,0,5797,b76434c
+top-r7-signoff,crop_engine,signoff,10.8,0,4.9,,0,5797,b76434c

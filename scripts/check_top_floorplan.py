@@ -342,8 +342,9 @@ def check_port_registers(tcl, layout, plan):
 
 
 def check_chains(tcl, layout):
-    """Each chain runs from scan_in[k] through the top's flops, then through every partition
-    with a lockup latch behind it, to scan_out[k]; the lite_clk flops sit behind a latch of their own."""
+    """Each chain runs from scan_in[k] through the top's flops, then through every partition with a
+    lockup latch and a gate on scan_en behind it, to scan_out[k]; the lite_clk flops sit behind a
+    latch of their own."""
     faults = []
     masters = {name: master for name, (master, _) in layout.components.items()}
     partitions = words(tcl, tcl.eval("set partition_masters"))
@@ -355,9 +356,23 @@ def check_chains(tcl, layout):
             net_of[connection] = net
     flops = {name for name, master in masters.items() if tcl.call("string", "match", pattern, master)}
 
+    def from_port(net, port):
+        """Whether a net comes from the port through buffers."""
+        seen = set()
+        while net and net not in seen:
+            seen.add(net)
+            if ("PIN", port) in layout.nets.get(net, []):
+                return True
+            drivers = [inst for inst, pin in layout.nets.get(net, [])
+                       if pin == "Y" and re.match(r"(BUF|HB)", masters.get(inst, ""))]
+            net = net_of.get((drivers[0], "A")) if drivers else None
+        return False
+
     def stops(net, k):
-        """Scan inputs, latches, partition chains and the scan output that a net reaches through buffers."""
+        """Scan inputs, latches, partition chains and the scan output that a net reaches through
+        buffers, inverters and gates on scan_en, and the gates passed."""
         found = []
+        gates = []
         frontier = [net]
         while frontier:
             for inst, pin in layout.nets.get(frontier.pop(), []):
@@ -372,7 +387,11 @@ def check_chains(tcl, layout):
                     found.append(("PIN", pin))
                 elif pin == "A" and re.match(r"(BUF|INV|HB)", master) and (inst, "Y") in net_of:
                     frontier.append(net_of[(inst, "Y")])
-        return found
+                elif pin in ("A", "B") and re.match(r"AND2", master) and (inst, "Y") in net_of \
+                        and from_port(net_of.get((inst, "B" if pin == "A" else "A")), "scan_en"):
+                    gates.append(inst)
+                    frontier.append(net_of[(inst, "Y")])
+        return found, gates
 
     seen = set()
     for k in range(int(tcl.eval("set scan_chains"))):
@@ -380,7 +399,9 @@ def check_chains(tcl, layout):
         passed = []
         top_flops = 0
         while True:
-            following = stops(net, k) if net else []
+            following, gates = stops(net, k) if net else ([], [])
+            if passed:
+                passed[-1] = passed[-1] + (len(gates),)
             if len(following) != 1:
                 faults.append(f"chain {k} reaches {len(following)} scan inputs after {len(passed)} steps")
                 break
@@ -396,10 +417,14 @@ def check_chains(tcl, layout):
                 top_flops += 1
             passed.append((inst, masters[inst]))
             net = net_of.get((inst, pin))
-        order = [inst for inst, master in passed if master in partitions]
-        for index, (inst, master) in enumerate(passed):
-            if master in partitions and (index + 1 == len(passed) or passed[index + 1][1] != latch):
-                faults.append(f"chain {k} leaves {inst} without a lockup latch")
+        order = [step[0] for step in passed if step[1] in partitions]
+        for index, step in enumerate(passed):
+            if step[1] not in partitions:
+                continue
+            if index + 1 == len(passed) or passed[index + 1][1] != latch:
+                faults.append(f"chain {k} leaves {step[0]} without a lockup latch")
+            elif len(passed[index + 1]) < 3 or passed[index + 1][2] != 1:
+                faults.append(f"chain {k} leaves the lockup latch after {step[0]} without a gate on scan_en")
         if len(order) != len([m for m in masters.values() if m in partitions]):
             faults.append(f"chain {k} passes {len(order)} partitions")
         print(f"chain {k}: {top_flops} top flops, then {', '.join(order)}")
@@ -423,7 +448,7 @@ def region_figures(layout, plan, masters, sites):
         if location is None or master not in masters:
             continue
         width, height, kind = masters[master]
-        if kind.startswith("BLOCK"):
+        if kind.startswith("BLOCK") or "SPACER" in kind or master.startswith(("FILLER", "DECAP")):
             continue
         region = plan.region(location[0] + width / 2, location[1] + height / 2)
         cells[region] = cells.get(region, 0.0) + width * height

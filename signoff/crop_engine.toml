@@ -74,3 +74,8 @@ reason = "in shift the synchronizer flops take scan data and the tester holds bo
 what = "unread_input"
 names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_awprot", "axil_arprot"]
 reason = "the register port ignores address bits 1:0 and does not check the protection bits"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at each partition exit on every chain, and behind the lite_clk segment of chain 0"

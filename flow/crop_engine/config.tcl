@@ -8,10 +8,13 @@ set macro_lefs [lmap master $partition_masters {file join $partition_views $mast
 set macro_libs {}
 set all_lefs [concat $tech_lef $cell_lefs $macro_lefs]
 
+# The GDS takes each partition's layout from its own flow.
+set block_gds [lmap master $partition_masters {string cat build/ $master /final.gds}]
+
 # Each corner reads the partitions' timing view of that corner.
 rename corner_libs cell_corner_libs
 proc corner_libs {corner} {
-    set view [dict get {SS slow FF fast} $corner]
+    set view [dict get {SS slow TT typical FF fast} $corner]
     set libs [cell_corner_libs $corner]
     foreach master $::partition_masters {
         lappend libs [file join $::partition_views ${master}_$view.lib]
@@ -81,6 +84,7 @@ set m89_cut_pitch 0.114
 set scan_domains {clk lite_clk}
 set lite_scan_chain 0
 set lockup_latch DLLx1_ASAP7_75t_R
+set scan_gate_cell AND2x2_ASAP7_75t_R
 
 # PLACEMENT
 # The scan stage locks every port register at the row place nearest its pin.
@@ -89,4 +93,40 @@ set lockup_latch DLLx1_ASAP7_75t_R
 set port_registers {
     pocket {u_stream.u_main.* u_stream.u_skid.*}
 }
+
+# Registers that a port reaches through logic, and the far stage of the
+# descriptor credit return, are locked beside the pin that they serve too, so
+# that the placer cannot draw them along the spine towards their other inputs:
+# the credit count towards the credit return, the stream's event flags towards
+# their counters.
+set anchored_registers {
+    desc_valid               {u_command.credits* u_command.credit_return*}
+    u_dispatch/cmd_credit[0] {u_command.credit_spine*}
+    res_tready               {u_stream.packet_event* u_stream.illegal_event*}
+}
+
 set place_density 0.60
+
+# CLOCK TREE
+# Delay stages bring lite_clk's registers level with clk's. SLVT cells change
+# their delay between corners in the same ratio as the clock tree does (1.6
+# from slow to fast), where the LVT buffers of the partitions' macro offset
+# change theirs by 1.85.
+set clock_delay_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}   ;# slowest first
+set clock_delay_limit 24
+
+# Ports that placement leaves without a buffer get this one.
+set port_buffer BUFx3_ASAP7_75t_R
+
+# FILL
+# Decaps of each threshold voltage, largest first, since a gap takes the implant
+# of its neighbours
+set decap_cells [concat {*}[lmap size {10 6 4 2 1} {lmap vt {R L SL} {string cat DECAPx $size _ASAP7_75t_ $vt}}]]
+
+# REPAIR
+# Port paths count from a reference register's clock, which the timer takes
+# without reconvergence credit, so their hold moves with the tree more than
+# in a partition. Hold is repaired to 10 ps beyond zero, and setup on the
+# global routes to 5 ps.
+set hold_margin 10
+set setup_margin 5

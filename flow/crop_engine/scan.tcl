@@ -86,40 +86,67 @@ proc port_registers {bterm} {
     return $flops
 }
 
-set port_flops [dict create]
 set row_boxes {}
 foreach row [$block getRows] {
     set box [$row getBBox]
     lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+
+proc box_centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc move_beside {inst pin_x pin_y} {
+    set width [[$inst getMaster] getWidth]
+    set best {}
+    foreach row_box $::row_boxes {
+        lassign $row_box x0 y0 x1 y1
+        set x [expr {min(max($pin_x, $x0), $x1 - $width)}]
+        set y [expr {min(max($pin_y, $y0), $y1)}]
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $x $y0]
+        }
+    }
+    $inst setLocation [lindex $best 1] [lindex $best 2]
+}
+
+set port_flops [dict create]
 foreach bterm [$block getBTerms] {
     if {[$bterm getName] in {clk lite_clk}} {
         continue
     }
-    set pin [[lindex [$bterm getBPins] 0] getBBox]
-    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     foreach inst [port_registers $bterm] {
-        set width [[$inst getMaster] getWidth]
-        set best {}
-        foreach row_box $row_boxes {
-            lassign $row_box x0 y0 x1 y1
-            set x [expr {min(max($pin_x, $x0), $x1 - $width)}]
-            set y [expr {min(max($pin_y, $y0), $y1)}]
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance $x $y0]
+        move_beside $inst {*}[box_centre [[lindex [$bterm getBPins] 0] getBBox]]
+        dict set port_flops [$inst getName] $inst
+    }
+}
+
+# Registers that a port or a partition pin reaches through logic, and that the
+# settings anchor there, join them.
+set anchored 0
+foreach {anchor patterns} $anchored_registers {
+    if {[string first / $anchor] < 0} {
+        set place [box_centre [[lindex [[$block findBTerm $anchor] getBPins] 0] getBBox]]
+    } else {
+        set place [box_centre [[$block findITerm $anchor] getBBox]]
+    }
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                move_beside $inst {*}$place
+                dict set port_flops [$inst getName] $inst
+                incr anchored
+                break
             }
         }
-        $inst setLocation [lindex $best 1] [lindex $best 2]
-        dict set port_flops [$inst getName] $inst
     }
 }
 detailed_placement
 foreach inst [dict values $port_flops] {
     $inst setPlacementStatus LOCKED
 }
-puts "scan: [dict size $port_flops] port registers locked beside their pins"
+puts "scan: [dict size $port_flops] port registers locked beside their pins, $anchored of them anchored by the settings"
 
 # CLOCK DOMAINS
 # A flop's domain is the port that its clock comes from, through clock gates,
@@ -151,9 +178,10 @@ proc clock_port {net} {
     return ""
 }
 
-# Flops are ordered along a serpentine of horizontal bands, as in the partitions.
+# The lite_clk flops are ordered along a serpentine of horizontal bands, as in
+# the partitions.
 set band [expr {[$block getDbUnitsPerMicron] * $scan_band}]
-set order [dict create]
+set domains [dict create]
 foreach inst [$block getInsts] {
     if {![string match $scan_flop_pattern [[$inst getMaster] getName]]} {
         continue
@@ -162,14 +190,53 @@ foreach inst [$block getInsts] {
     if {$domain ni $scan_domains} {
         error "scan: [$inst getName] is clocked from '$domain', not from one of $scan_domains"
     }
+    dict lappend domains $domain $inst
+}
+set lite_order {}
+foreach inst [dict get $domains lite_clk] {
     lassign [$inst getLocation] x y
     set row [expr {int($y / $band)}]
-    dict lappend order $domain [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    lappend lite_order [list $row [expr {$row % 2 ? -$x : $x}] $inst]
 }
-dict for {domain flops} $order {
-    set sorted [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
-    dict set order $domain [lmap item $sorted {lindex $item 2}]
+set lite_order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $lite_order]] {lindex $item 2}]
+
+# The clk flops form one horizontal strip for each chain, by height, with equal
+# counts. A strip's segment starts beside the scan inputs, at the x of the
+# channel that they come up, runs east to the strip's end and back west to its
+# other end, near the first partition's scan pins. The hop into a partition
+# must be short, since the partition's scan input has a port budget in
+# functional timing. Within columns of one band width the flops alternate north
+# and south, so that the pocket above the dispatch partition is crossed once.
+proc strip_order {flops entry} {
+    set east {}
+    set west {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set column [expr {int($x / $::band)}]
+        set along [expr {$column % 2 ? -$y : $y}]
+        if {$x >= $entry} {
+            lappend east [list $column $along $inst]
+        } else {
+            lappend west [list [expr {-$column}] $along $inst]
+        }
+    }
+    lmap item [concat [lsort -integer -index 0 [lsort -integer -index 1 $east]] \
+        [lsort -integer -index 0 [lsort -integer -index 1 $west]]] {lindex $item 2}
 }
+
+set entries {}
+foreach bterm [$block getBTerms] {
+    if {[string match {scan_in*} [$bterm getName]]} {
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        lappend entries [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    }
+}
+set entry [expr {[tcl::mathop::+ {*}$entries] / [llength $entries]}]
+set by_height [lmap inst [dict get $domains clk] {
+    lassign [$inst getLocation] x y
+    list $y $x $inst
+}]
+set core_flops [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $by_height]] {lindex $item 2}]
 
 # PARTITION ORDER
 # The netlist joins the partitions' chains in their placement order, from the
@@ -210,6 +277,33 @@ proc lockup {name clock data} {
     return $out
 }
 
+# SCAN GATES
+# The gate after each partition's lockup latch passes the chain only while
+# scan_en is high. The latch opens at the falling edge, so in functional use its
+# path into the next partition's scan input or to scan_out could never meet
+# those ports' budgets; with scan_en held low it carries no path at all.
+proc scan_gate {name data} {
+    set block [ord::get_db_block]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_gate_cell] $name]
+    [$gate findITerm A] connect $data
+    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+    set out [odb::dbNet_create $block ${name}_y]
+    [$gate findITerm Y] connect $out
+    return $out
+}
+
+# No segment may end on a synchronizer's first stage, so such a tail trades
+# places with the flop before it.
+proc keep_off_tail {segment} {
+    set tail [lindex $segment end]
+    foreach pattern $::scan_not_last {
+        if {[string match $pattern [$tail getName]]} {
+            return [lreplace $segment end-1 end $tail [lindex $segment end-1]]
+        }
+    }
+    return $segment
+}
+
 # The buffers and the tie that drove the scan outputs are left without loads.
 proc remove_unloaded {net} {
     if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 1} {
@@ -244,8 +338,8 @@ proc stitch {flops previous} {
 
 # CHAINS
 # Chain k runs from scan_in[k] through the top's own segment, then through
-# chain k of each partition, with a lockup latch at each partition exit, to
-# scan_out[k]. The lite_clk flops form a segment of their own at the head of
+# chain k of each partition, with a lockup latch and a scan gate at each
+# partition exit, to scan_out[k]. The lite_clk flops form a segment of their own at the head of
 # one chain, behind a lockup latch.
 set partition_count 0
 foreach inst [$block getInsts] {
@@ -253,20 +347,12 @@ foreach inst [$block getInsts] {
         incr partition_count
     }
 }
-set core_flops [dict get $order clk]
 set total [llength $core_flops]
 set report [open $stage_dir/chains.txt w]
 for {set k 0} {$k < $scan_chains} {incr k} {
     set first [expr {$k * $total / $scan_chains}]
     set last [expr {($k + 1) * $total / $scan_chains - 1}]
-    set segment [lrange $core_flops $first $last]
-    set tail [lindex $segment end]
-    foreach pattern $scan_not_last {
-        if {[string match $pattern [$tail getName]]} {
-            set segment [lreplace $segment end-1 end $tail [lindex $segment end-1]]
-            break
-        }
-    }
+    set segment [keep_off_tail [strip_order [lrange $core_flops $first $last] $entry]]
     set partitions [partition_chain $k]
     if {[llength $partitions] != $partition_count} {
         error "scan: chain $k passes [llength $partitions] partitions"
@@ -277,7 +363,7 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     set previous $port_net
     set lite_count 0
     if {$k == $lite_scan_chain} {
-        set lite_flops [dict get $order lite_clk]
+        set lite_flops [keep_off_tail $lite_order]
         set lite_count [llength $lite_flops]
         set previous [stitch $lite_flops $previous]
         set previous [lockup scan_lockup_lite_$k lite_clk $previous]
@@ -294,6 +380,7 @@ for {set k 0} {$k < $scan_chains} {incr k} {
             }
         }
         set previous [lockup scan_lockup_[$partition getName]_$k clk $exit]
+        set previous [scan_gate scan_gate_[$partition getName]_$k $previous]
         foreach iterm $loads {
             $iterm disconnect
             $iterm connect $previous
@@ -311,7 +398,6 @@ for {set k 0} {$k < $scan_chains} {incr k} {
 close $report
 global_connect
 
-puts "scan: $scan_chains chains over [llength $core_flops] clk flops and\
-    [llength [dict get $order lite_clk]] lite_clk flops"
+puts "scan: $scan_chains chains over [llength $core_flops] clk flops and [llength $lite_order] lite_clk flops"
 
 save_stage scan

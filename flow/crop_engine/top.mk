@@ -1,37 +1,49 @@
 TOP_BUILD = build/crop_engine
 TOP_PARTITIONS = level_slice dispatch_reorder
 TOP_VIEWS = $(foreach partition,$(TOP_PARTITIONS),$(addprefix $(TOP_BUILD)/partitions/$(partition), \
-    .lef _slow.lib _fast.lib))
+    .lef _slow.lib _typical.lib _fast.lib))
 top_settings = flow/settings.tcl flow/crop_engine/config.tcl flow/scripts/load.tcl
 
-# $(call top_stage,STAGE,SCRIPT) runs one of the top's own stage scripts, as pnr_stage runs the shared ones.
+# $(call top_stage,STAGE,SCRIPT[,SETTINGS]) runs one of the top's own stage scripts, as pnr_stage runs the
+# shared ones. With settings, the log is named after them.
 define top_stage
 mkdir -p $(TOP_BUILD)/$(1)
 start=$$(date +%s); \
-LEVEL=crop_engine $(PNR) $(2) > $(TOP_BUILD)/$(1)/$(1).log 2>&1 \
-  || { tail -20 $(TOP_BUILD)/$(1)/$(1).log; exit 1; }; \
-echo "$(1) $$(( $$(date +%s) - start ))" >> $(TOP_BUILD)/$(1)/runtime.txt
+LEVEL=crop_engine $(3) $(PNR) $(2) > $(TOP_BUILD)/$(1)/$(1)$(if $(3),_$(lastword $(subst =, ,$(3)))).log 2>&1 \
+  || { tail -20 $(TOP_BUILD)/$(1)/$(1)$(if $(3),_$(lastword $(subst =, ,$(3)))).log; exit 1; }; \
+echo "$(1)$(if $(3), $(3)) $$(( $$(date +%s) - start ))" >> $(TOP_BUILD)/$(1)/runtime.txt
 endef
 
-.PHONY: layout-crop_engine place-crop_engine check-floorplan-crop_engine
+.PHONY: layout-crop_engine place-crop_engine route-crop_engine check-floorplan-crop_engine
 
-# The placed top, its pictures, the route demand by region and the floorplan check
-layout-crop_engine: runs/crop_engine_place.png runs/crop_engine_congestion.png check-floorplan-crop_engine
+# The routed top, its GDS, its timing in both modes, its pictures and the floorplan checks
+layout-crop_engine: $(TOP_BUILD)/final.gds $(TOP_BUILD)/timing/shift_timing.txt runs/crop_engine_place.png \
+    runs/crop_engine_congestion.png runs/crop_engine_route.png check-floorplan-crop_engine
 
 place-crop_engine: $(TOP_BUILD)/place/placed.def
 
-check-floorplan-crop_engine: $(TOP_BUILD)/place/placed.def scripts/check_top_floorplan.py
-	$(PYTHON) scripts/check_top_floorplan.py --def $< > $(TOP_BUILD)/place/check.txt; \
-	status=$$?; cat $(TOP_BUILD)/place/check.txt; exit $$status
+route-crop_engine: $(TOP_BUILD)/route/final.def
+
+# The placement is held to the floorplan and scan targets, and the routed layout
+# again, which adds its wires to the check of layers.
+check-floorplan-crop_engine: $(TOP_BUILD)/place/placed.def $(TOP_BUILD)/route/final.def scripts/check_top_floorplan.py
+	for stage in place/placed route/final; do \
+	  $(PYTHON) scripts/check_top_floorplan.py --def $(TOP_BUILD)/$$stage.def > $(TOP_BUILD)/$$stage.check.txt; \
+	  status=$$?; tail -1 $(TOP_BUILD)/$$stage.check.txt; [ $$status -eq 0 ] || exit $$status; \
+	done
 
 # PARTITION VIEWS
 # The top reads copies, named after each partition, of the views that the
-# partition's own flow writes after placement.
+# partition's own flow writes from its routed database.
 $(TOP_BUILD)/partitions/%.lef: build/%/views/abstract.lef
 	mkdir -p $(@D)
 	cp $< $@
 
 $(TOP_BUILD)/partitions/%_slow.lib: build/%/views/slow.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_BUILD)/partitions/%_typical.lib: build/%/views/typical.lib
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -63,6 +75,35 @@ $(TOP_BUILD)/place/place.odb $(TOP_BUILD)/place/placed.def $(TOP_BUILD)/place/ro
 	rm -f $(TOP_BUILD)/place/runtime.txt
 	$(call pnr_stage,crop_engine,place,place)
 
+$(TOP_BUILD)/cts/cts.odb: $(TOP_BUILD)/place/place.odb flow/crop_engine/cts.tcl flow/crop_engine/clocks.tcl
+	rm -f $(TOP_BUILD)/cts/runtime.txt
+	$(call top_stage,cts,flow/crop_engine/cts.tcl)
+
+$(TOP_BUILD)/groute/groute.odb: $(TOP_BUILD)/cts/cts.odb flow/crop_engine/groute.tcl flow/crop_engine/clocks.tcl
+	rm -f $(TOP_BUILD)/groute/runtime.txt
+	$(call top_stage,groute,flow/crop_engine/groute.tcl)
+
+# Detailed routing, fill and the results: database, DEF and netlist
+$(TOP_BUILD)/route/route.odb $(TOP_BUILD)/route/final.def $(TOP_BUILD)/route/final.v &: \
+    $(TOP_BUILD)/groute/groute.odb flow/scripts/route.tcl
+	rm -f $(TOP_BUILD)/route/runtime.txt
+	$(call pnr_stage,crop_engine,route,route)
+
+# Extracted parasitics and the final timing at both corners, in each mode
+$(TOP_BUILD)/timing/final.spef $(TOP_BUILD)/timing/func_timing.txt &: $(TOP_BUILD)/route/route.odb \
+    flow/crop_engine/timing.tcl flow/crop_engine/clocks.tcl constraints/crop_engine_func.sdc
+	rm -f $(TOP_BUILD)/timing/runtime.txt
+	$(call top_stage,timing,flow/crop_engine/timing.tcl,MODE=func)
+
+$(TOP_BUILD)/timing/shift_timing.txt: $(TOP_BUILD)/timing/final.spef constraints/crop_engine_shift.sdc
+	$(call top_stage,timing,flow/crop_engine/timing.tcl,MODE=shift)
+
+# GDS, with the partitions' own
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/route/final.def flow/stream.py \
+    $(foreach partition,$(TOP_PARTITIONS),build/$(partition)/final.gds)
+	$(PYTHON) flow/stream.py --level crop_engine --def $< --output $@ > $(TOP_BUILD)/route/stream.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/route/stream.log; exit 1; }
+
 # ROUTE DEMAND
 # The map counts M7 less the SoC's reserved tracks, and the report gives the
 # cross-sections of the spine and of the channel at the dispatch partition.
@@ -84,3 +125,12 @@ runs/crop_engine_place.png: $(TOP_BUILD)/place/placed.ppm flow/crop_engine/pictu
 
 runs/crop_engine_congestion.png: $(TOP_BUILD)/place/congestion.png
 	cp $< $@
+
+# The routed top with its signal wires, which run in the spine, the channels and
+# the pocket, and on M7 alone over the partitions
+$(TOP_BUILD)/route/routed.ppm: $(TOP_BUILD)/route/final.def flow/crop_engine/picture.tcl
+	PICTURE_WIRES=1 PICTURE_DEF=$< PICTURE_PPM=$@ $(VIEWER) flow/crop_engine/picture.tcl > $(@:.ppm=_picture.log) 2>&1 \
+	  || { tail -20 $(@:.ppm=_picture.log); exit 1; }
+
+runs/crop_engine_route.png: $(TOP_BUILD)/route/routed.ppm flow/crop_engine/pictures.py
+	$(PYTHON) flow/crop_engine/pictures.py placement --ppm $< --png $@ --width 800

@@ -1,5 +1,6 @@
 source flow/scripts/load.tcl
 set corner $::env(CORNER)
+set view $::env(VIEW)
 set stage_dir $build/views
 file mkdir $stage_dir
 
@@ -29,7 +30,6 @@ set clock_tree_built 1
 read_sdc $stage_dir/sdc/[file tail $sdc]
 set_propagated_clock [all_clocks]
 
-set view [dict get $corner_names $corner]
 write_timing_model -library_name ${level}_$view -cell_name $level $stage_dir/$view.lib
 
 if {$corner eq "SS"} {
