@@ -34,29 +34,4 @@ build/%/synth.v: $$(call rtl_files,$$*) constraints/%_func.sdc constraints/commo
 	flock build/.synthesis.lock gatesyn tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -h 'FLOW-04[012]' $(@D)/synth.log || true
 
-# EQUIVALENCE
-# The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with its inputs one below.
-# With two clocks its control rule is off, which leaves glitches and crossings to sign-off.
-EQCHECK_CLOCKS_crop_engine = 'clk', 'lite_clk'
-EQCHECK_CONTROL_RULE_crop_engine = off
-eqcheck_dir = $(realpath build)/$*/eqcheck
-eqcheck_libs = $(foreach lib,$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),--lib $(lib))
-eqcheck_lib_list = $(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),'$(lib)'))
-comma = ,
-space = $(empty) $(empty)
-
-.PHONY: equiv $(addprefix equiv-,$(LEVELS))
-equiv: $(addprefix equiv-,$(LEVELS))
-
-$(addprefix equiv-,$(LEVELS)): equiv-%: build/%/synth.v tools/eqcheck_synth.yaml
-	rm -rf $(eqcheck_dir)
-	mkdir -p $(eqcheck_dir)/in
-	gatesyn ref --top $* $(eqcheck_libs) $(foreach box,$(SYNTH_BLACKBOXES_$*),--blackbox $(box)) \
-	  -o $(eqcheck_dir)/in/ref.v --findings $(eqcheck_dir)/ref.findings $(call rtl_files,$*) > $(eqcheck_dir)/ref.log 2>&1 \
-	  || { tail -20 $(eqcheck_dir)/ref.log; exit 1; }
-	cp build/$*/synth.v $(eqcheck_dir)/in/synth.v
-	cp -r build/$*/stages $(eqcheck_dir)/in/stages
-	sed -e "s|@TOP@|$*|" -e "s|@LIBS@|$(eqcheck_lib_list)|" \
-	    -e "s|@CLOCKS@|$(or $(EQCHECK_CLOCKS_$*),'clk')|" -e "s|@CONTROL_RULE@|$(or $(EQCHECK_CONTROL_RULE_$*),on)|" \
-	    tools/eqcheck_synth.yaml > $(eqcheck_dir)/job.yaml
-	cd $(eqcheck_dir) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
+include tools/equivalence.mk
