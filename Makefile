@@ -11,6 +11,7 @@ rtl_files = $(shell $(PYTHON) -c 'import glob, json, sys; print(" ".join(f for p
 -include tools/synthesis.mk
 -include flow/layout.mk
 -include flow/crop_engine/top.mk
+-include flow/checks_timing.mk
 -include tb/bench.mk
 -include model/model.mk
 

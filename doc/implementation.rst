@@ -927,3 +927,140 @@ typical-only SRAM model, so paths into and out of them are estimates.
 ``runs/crop_engine_floorplan.rst`` and ``runs/crop_engine_route.rst`` have the
 runs, and the pictures are ``runs/crop_engine_place.png``,
 ``runs/crop_engine_congestion.png`` and ``runs/crop_engine_route.png``.
+
+Flat timing and target checks
+-----------------------------
+
+Sign-off times the top with each partition through its timing views, so it
+never sees a path inside a partition from the top, nor how far the views
+differ from the netlists that they stand for. We therefore time the engine
+flat, and hold the targets that sign-off does not measure to scripts of our
+own. Each of them exits non-zero on a miss, and on a missing or unreadable
+input.
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing`` runs ``flow/scripts/flat_timing.tcl`` in the router, one
+session for each mode and corner, because with several corners loaded the
+corners mix in clock latencies and views. A session does the following.
+
+- It reads the corner's Liberty of the cells and the SRAMs, and the routed
+  netlists of the three levels, and links ``crop_engine`` with
+  ``level_slice`` and ``dispatch_reorder`` as modules of the hierarchy. No
+  view stands in for a partition.
+- It reads each partition's extracted SPEF once for each of its instances,
+  with ``-path`` (``u_slice0`` to ``u_slice3``, ``u_dispatch``, found by their
+  master), and the top's own SPEF. A SPEF older than its level's netlist stops
+  the session.
+- It reads the top's constraints of the mode as sign-off reads them, behind the
+  routed tree with propagated clocks, and keeps the 10% derate that the
+  partitions' constraints give their SRAMs.
+- It groups the paths inside each partition copy, the paths through partition
+  pins (``cross``) and the top's own, and reports setup and hold, WNS and
+  TNS, the worst path of each group and the 200 worst endpoints across
+  partition pins.
+
+The same script times each level alone in the same way, the top with its
+partitions' views, for comparison. ``scripts/flat_timing.py`` writes
+``build/flat_timing/summary.txt`` and fails on a negative setup or hold slack
+at either corner in either mode, or on a driver with loads and no parasitics.
+ASAP7 has one set of extraction rules, so both corners read the same SPEF
+files.
+
+.. list-table:: Flat timing of the routed engine (ps)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS
+     - Hold WNS
+     - Worst setup across partition pins, flat and with views
+     - Worst hold across partition pins, flat and with views
+   * - ``func`` SS
+     - 7.05
+     - 25.33
+     - 7.05, 5.05
+     - 65.82, 66.80
+   * - ``func`` FF
+     - 150.44
+     - 4.10
+     - 158.00, 157.30
+     - 20.28, 21.27
+   * - ``shift`` SS
+     - 350.69
+     - 25.33
+     - 4319, 4320
+     - 65.82, 66.80
+   * - ``shift`` FF
+     - 667.50
+     - 4.10
+     - 4638, 4639
+     - 20.28, 21.27
+
+TNS is 0 throughout. Paths inside a partition copy time exactly as in the
+partition alone (within 0.04 ps), and the views come within 2 ps of the flat
+netlists on every crossing. ``runs/flat_timing.rst`` has the worst paths.
+
+Target checks
+~~~~~~~~~~~~~
+
+``make check-targets`` runs every check below, even after a failure, and fails
+if any of them failed. Each also has a target of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+     - Reads
+     - Bar
+   * - ``check-utilization``
+     - ``scripts/utilization.py``
+     - each partition's DEF after the scan swap
+     - the utilization in its settings, within 0.5 points
+   * - ``check-vt-share``
+     - ``scripts/vt_share.py``
+     - each level's routed netlist
+     - SLVT at most 32% of the cells
+   * - ``check-floorplans``
+     - ``scripts/check_floorplan.py``, ``scripts/check_top_floorplan.py``
+     - each level's placed and routed DEF
+     - outline, channels of at most 12 um, pin sides, macros, layers, M7
+       reservation and chains
+   * - ``check-ir-split``
+     - ``scripts/ir_split.py``
+     - the ``ir`` check of each level's whole sign-off run
+     - each level at most 1.5% on each supply net, and the worst partition
+       and the top together at most 3%
+   * - ``check-port-budgets``
+     - ``scripts/port_budgets.py``
+     - the top's functional constraints, and its routed database timed at both
+       corners
+     - delays of at least 300 ps (descriptor), 357 ps (fill), 393 ps (result
+       stream) and 714 ps (AXI4-Lite) with minimum 0, and no negative slack
+       on a fill or result port path
+
+The port check holds the first revision to the revised floorplan's fill and
+result budgets, so the change order moves pins and wires alone. A static drop
+inside a partition adds to the top's at the partition's pins, so the IR check
+sums them, and a report or a figure that is missing fails it.
+
+.. list-table:: Target checks on the routed levels
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Utilization
+     - 63.22 % (``level_slice``, target 63 %), 61.96 % (``dispatch_reorder``,
+       target 62 %)
+   * - SLVT share
+     - 13.2 %, 12.1 % and 7.6 % of the cells of the slice, the dispatch
+       partition and the top
+   * - Floorplan
+     - all six layouts pass, with channels of 11.904 um and 3,097 of 9,257 M7
+       tracks reserved
+   * - IR split
+     - fails, because no level has a whole sign-off run with an ``ir`` figure yet
+   * - Port budgets
+     - constraints at the budgets, fill ports at least 12.82 ps and result
+       ports at least 12.75 ps of slack
