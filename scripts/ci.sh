@@ -38,6 +38,8 @@ step layout        make -j2 layout
 step layout_top    make layout-crop_engine
 step flow_results  python3 scripts/check_flow_results.py
 step equivalence   make equiv-final
+step flat_timing   make flat-timing
+step targets       make check-utilization check-vt-share check-floorplans check-port-budgets
 for level in level_slice dispatch_reorder crop_engine; do
   step "floorplan_$level" make "check-floorplan-$level"
   step "early_$level"     make "early-$level"
