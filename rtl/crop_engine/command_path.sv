@@ -25,6 +25,15 @@ module command_path
   output logic                      busy
 );
 
+  // Assertions are judged once a reset has been seen, since flops start at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int CREDIT_BITS = $clog2(QUEUE_ENTRIES + 1);
 
   logic                   desc_accept;
@@ -154,8 +163,8 @@ module command_path
 
   // CHECKS
   // A fill request comes at most once per tile, so a held command never meets both new ones.
-  assert property (@(posedge clk) disable iff (!rst_n) !(hold_valid & desc_port_valid & request_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) credits <= CREDIT_BITS'(QUEUE_ENTRIES));
-  assert property (@(posedge clk) disable iff (!rst_n) !(desc_accept & credits == '0));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(hold_valid & desc_port_valid & request_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) credits <= CREDIT_BITS'(QUEUE_ENTRIES));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(desc_accept & credits == '0));
 
 endmodule

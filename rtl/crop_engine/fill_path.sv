@@ -31,6 +31,15 @@ module fill_path
   output logic                      busy
 );
 
+  // Assertions are judged once a reset has been seen, since flops start at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int DEPTH = 16;
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
@@ -198,7 +207,7 @@ module fill_path
   assign busy = port_valid | head_valid | beat_valid;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(beat_keep & count == COUNT_BITS'(DEPTH)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(grant & grant_token));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(beat_keep & count == COUNT_BITS'(DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(grant & grant_token));
 
 endmodule

@@ -25,6 +25,15 @@ module stream_port
   output logic                     busy
 );
 
+  // Assertions are judged once a reset has been seen, since flops start at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int SLOT_BITS = 128 + RES_USER_BITS;
 
   logic                 in_take;
@@ -105,6 +114,6 @@ module stream_port
   assign busy = res_tvalid | skid_valid;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(in_take & skid_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(in_take & skid_valid));
 
 endmodule

@@ -14,6 +14,15 @@ module dispatch_arrival_fifo #(
   output logic [WIDTH-1:0] head_entry
 );
 
+  // Assertions are judged once a reset has been seen, since flops start at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = POINTER_BITS + 1;
 
@@ -78,7 +87,7 @@ module dispatch_arrival_fifo #(
   );
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(push & !pop & (count == COUNT_BITS'(DEPTH))));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop & !head_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(push & !pop & (count == COUNT_BITS'(DEPTH))));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(pop & !head_valid));
 
 endmodule

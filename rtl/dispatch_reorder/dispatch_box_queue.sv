@@ -45,6 +45,15 @@ module dispatch_box_queue
   output logic                     busy
 );
 
+  // Assertions are judged once a reset has been seen, since flops start at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam logic [1:0] RESIDENT = 2'd2;
   localparam int ENTRY_BITS = $clog2(QUEUE_ENTRIES);
   localparam int COUNT_BITS = ENTRY_BITS + 1;
@@ -506,13 +515,13 @@ module dispatch_box_queue
   assign busy = lists_busy | store_valid | bypass_valid | read_pending | fetch_ready;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(enqueue & (free == '0)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(bypass & fetch_issue[box_level]));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(enqueue & (free == '0)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(bypass & fetch_issue[box_level]));
 
   for (genvar l = 0; l < LEVELS; l++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) unbound[l] <= count[l]);
-    assert property (@(posedge clk) disable iff (!rst_n) !(fetch_issue[l] & (count[l] == '0)));
-    assert property (@(posedge clk) disable iff (!rst_n) (retry_valid[l] | reload_pending[l]) |-> (unbound[l] != '0));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) unbound[l] <= count[l]);
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(fetch_issue[l] & (count[l] == '0)));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) (retry_valid[l] | reload_pending[l]) |-> (unbound[l] != '0));
   end
 
 endmodule

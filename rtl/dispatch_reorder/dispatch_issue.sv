@@ -34,6 +34,15 @@ module dispatch_issue
   output logic                         busy
 );
 
+  // Assertions are judged once a reset has been seen, since flops start at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // LOCAL COORDINATES
   // Containment keeps each integer part within 31 of the origin, so five bits of difference are exact.
   function automatic logic [BOX_CMD_BITS-1:0] command(
@@ -98,9 +107,9 @@ module dispatch_issue
     );
 
     // CHECKS
-    assert property (@(posedge clk) disable iff (!rst_n) !(from_bypass & from_fetch));
-    assert property (@(posedge clk) disable iff (!rst_n) !(claim[k] & !slice_free[k]));
-    assert property (@(posedge clk) disable iff (!rst_n) !(slice_taken[k] & slice_free[k]));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(from_bypass & from_fetch));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(claim[k] & !slice_free[k]));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(slice_taken[k] & slice_free[k]));
   end
 
   assign busy = box_valid != '0;

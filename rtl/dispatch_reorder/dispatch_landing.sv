@@ -19,6 +19,15 @@ module dispatch_landing
   output logic                busy
 );
 
+  // Assertions are judged once a reset has been seen, since flops start at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int POINTER_BITS = $clog2(LANDING_DEPTH);
   localparam int COUNT_BITS = POINTER_BITS + 1;
 
@@ -85,7 +94,7 @@ module dispatch_landing
   assign busy = input_valid | word_valid;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(input_valid & !take & (count == COUNT_BITS'(LANDING_DEPTH))));
-  assert property (@(posedge clk) disable iff (!rst_n) !(take & !word_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(input_valid & !take & (count == COUNT_BITS'(LANDING_DEPTH))));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(take & !word_valid));
 
 endmodule

@@ -37,6 +37,15 @@ module dispatch_release
   output logic               busy
 );
 
+  // Assertions are judged once a reset has been seen, since flops start at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int SLOTS = 5;
   localparam int REMAINING_BITS = $clog2(BIN_COUNT);
   localparam int SLOT_COUNT_BITS = $clog2(SLOTS + 1);
@@ -134,8 +143,8 @@ module dispatch_release
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(claim[l] & (slots[l] == '0)));
-    assert property (@(posedge clk) disable iff (!rst_n) !(slot_return[l] & (slots[l] == SLOT_COUNT_BITS'(SLOTS))));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(claim[l] & (slots[l] == '0)));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(slot_return[l] & (slots[l] == SLOT_COUNT_BITS'(SLOTS))));
   end
 
   assign error_released = start & head_error;
@@ -153,8 +162,8 @@ module dispatch_release
 
   // CHECKS
   // The decision is made in the cycle its inputs allow it, with no wait for the consumer
-  assert property (@(posedge clk) disable iff (!rst_n) (!active & room & head_ready) |-> start);
-  assert property (@(posedge clk) disable iff (!rst_n) (last_read & head_ready) |=> (start | !room));
-  assert property (@(posedge clk) disable iff (!rst_n) (bank_read & (bank_read - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) (!active & room & head_ready) |-> start);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) (last_read & head_ready) |=> (start | !room));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) (bank_read & (bank_read - 1'b1)) == '0);
 
 endmodule

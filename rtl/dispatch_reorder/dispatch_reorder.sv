@@ -53,6 +53,15 @@ module dispatch_reorder
   output logic [SCAN_CHAINS-1:0]         scan_out
 );
 
+  // Assertions are judged once a reset has been seen, since flops start at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int ARRIVAL_BITS = 2 + 1 + 16 + 16;
   localparam int ARRIVAL_DEPTH = 64;
 
@@ -410,7 +419,7 @@ module dispatch_reorder
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) credits_held <= 6'(QUEUE_ENTRIES));
-  assert property (@(posedge clk) disable iff (!rst_n) 6'(cmd_credit) <= credits_held);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) credits_held <= 6'(QUEUE_ENTRIES));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) 6'(cmd_credit) <= credits_held);
 
 endmodule

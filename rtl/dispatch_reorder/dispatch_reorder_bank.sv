@@ -20,6 +20,15 @@ module dispatch_reorder_bank
   output logic                busy
 );
 
+  // Assertions are judged once a reset has been seen, since flops start at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int SLOTS = 5;
   localparam int WORDS = SLOTS * BIN_COUNT;
   localparam int ADDRESS_BITS = 8;
@@ -98,8 +107,8 @@ module dispatch_reorder_bank
   assign busy = word_valid | (complete != '0) | read_pending;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(read & word_take));
-  assert property (@(posedge clk) disable iff (!rst_n) start |-> read && ready);
-  assert property (@(posedge clk) disable iff (!rst_n) !(slot_complete & (complete == SLOT_COUNT_BITS'(SLOTS))));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(read & word_take));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) start |-> read && ready);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(slot_complete & (complete == SLOT_COUNT_BITS'(SLOTS))));
 
 endmodule

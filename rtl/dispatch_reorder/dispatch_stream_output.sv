@@ -27,6 +27,15 @@ module dispatch_stream_output
   output logic                     busy
 );
 
+  // Assertions are judged once a reset has been seen, since flops start at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A read enabled in cycle t arrives here at the end of cycle t + 3. The room flag is high only
   // while the skid buffer is empty, so at most the four reads of cycles t - 3 to t can still land
   // in it after the output register stalls.
@@ -182,7 +191,7 @@ module dispatch_stream_output
   assign busy = group_valid | near_valid | (skid_count != '0) | out_valid;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(skid_push & !skid_pop & (skid_count == COUNT_BITS'(SKID_DEPTH))));
-  assert property (@(posedge clk) disable iff (!rst_n) room == (skid_count == '0));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(skid_push & !skid_pop & (skid_count == COUNT_BITS'(SKID_DEPTH))));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) room == (skid_count == '0));
 
 endmodule

@@ -33,6 +33,15 @@ module dispatch_tile_directory
   output logic [6*BUFFERS-1:0]      refs
 );
 
+  // Assertions are judged once a reset has been seen, since flops start at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam logic [1:0] EMPTY = 2'd0;
   localparam logic [1:0] LOADING = 2'd1;
   localparam logic [1:0] RESIDENT = 2'd2;
@@ -212,17 +221,17 @@ module dispatch_tile_directory
 
   // CHECKS
   for (genvar b = 0; b < BUFFERS; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !(release_now[b] & !take_pending[b] & (refs[6*b +: 6] == '0)));
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !(take_pending[b] & !release_now[b] & (refs[6*b +: 6] == '1)));
-    assert property (@(posedge clk) disable iff (!rst_n) !(take[b] & granted[b]));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(take[b] & granted[b]));
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(request_valid & (request_count == 2'(REQUESTS))));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(request_valid & (request_count == 2'(REQUESTS))));
 
   for (genvar l = 0; l < LEVELS; l++) begin : g_check_done
-    assert property (@(posedge clk) disable iff (!rst_n) fill_done[l] |-> (loading[2*l] | loading[2*l+1]));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) fill_done[l] |-> (loading[2*l] | loading[2*l+1]));
   end
 
 endmodule

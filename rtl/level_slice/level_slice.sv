@@ -26,6 +26,15 @@ module level_slice
   output logic [SCAN_CHAINS-1:0]  scan_out
 );
 
+  // Assertions are judged once a reset has been seen, since flops start at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int STEP_BITS = LOCAL_BITS - 4;
   localparam int INDEX_BITS = LOCAL_BITS - FRAC;
   localparam int BEAT_BITS = $clog2(TILE_BEATS);
@@ -241,7 +250,7 @@ module level_slice
 
   // CHECKS
   // A box on an idle slice reaches its first macro read five cycles after it arrives
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     $past(rst_n && box_valid && !generator_active && room, 5) |-> read_enabled);
 
 endmodule

@@ -18,6 +18,15 @@ module slice_box_setup
   output logic                    pending_buffer
 );
 
+  // Assertions are judged once a reset has been seen, since flops start at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int QUARTER_BITS = LOCAL_BITS - 2;
   localparam int PRODUCT_BITS = 2 * QUARTER_BITS;
   localparam int RECIPROCAL_SHIFT = 17;
@@ -135,7 +144,7 @@ module slice_box_setup
 
   // CHECKS
   // One credit: a command arrives only while no other is held or on its way
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     command_valid |-> !extent_valid && !pending_valid);
 
 endmodule

@@ -14,6 +14,15 @@ module slice_result_fifo
   output logic [POS_BITS-1:0] res_data
 );
 
+  // Assertions are judged once a reset has been seen, since flops start at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int DEPTH = 16;
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = POINTER_BITS + 1;
@@ -118,10 +127,10 @@ module slice_result_fifo
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     bin_valid |-> write_pointer - read_pointer != COUNT_BITS'(DEPTH));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     credit_return |-> credits != CREDIT_BITS'(LANDING_DEPTH) || send);
 
 endmodule

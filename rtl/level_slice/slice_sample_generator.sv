@@ -31,6 +31,15 @@ module slice_sample_generator
   output logic                   read_buffer
 );
 
+  // Assertions are judged once a reset has been seen, since flops start at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int BIN_BITS = $clog2(BINS);
   localparam logic [BIN_BITS-1:0] LAST_BIN = BIN_BITS'(BINS - 1);
 
@@ -185,15 +194,15 @@ module slice_sample_generator
   end
 
   // A pending box follows the last sample of the running one with no idle cycle
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     issue && box_end && pending_valid |-> take);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     take |=> active && bin_start && bin_column == '0 && bin_row == '0);
 
   // Back-to-back boxes that were never held start exactly one box of samples apart
   // verilator lint_off TICKCOUNT
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     take && active && !held_in_box |-> $past(take, SAMPLES_PER_BOX));
   // verilator lint_on TICKCOUNT
 

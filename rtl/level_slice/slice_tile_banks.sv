@@ -24,6 +24,15 @@ module slice_tile_banks
   output logic [1:0][1:0][1:0][POS_BITS-1:0]  captured_data    // tile, row parity, column parity
 );
 
+  // Assertions are judged once a reset has been seen, since flops start at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int HALF_BITS = INDEX_BITS - 1;
   localparam int ADDRESS_BITS = 2 * HALF_BITS;
   localparam int MACRO_BITS = 64;
@@ -169,7 +178,7 @@ module slice_tile_banks
     end
 
     // A fill beat never targets the tile being read
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !(read_here && beat_valid && beat_buffer == tile[0]));
   end
 
