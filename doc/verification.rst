@@ -439,3 +439,171 @@ Testbench
 ---------
 
 The self-checking top-level testbench is described here when it is written.
+
+Scan and reset simulations
+--------------------------
+
+Sign-off does not trace scan chains, and its gate simulations are two-state,
+so two short simulations of our own cover the chains and the reset. Both run on the kit's cells as their Liberty functions
+describe them: Yosys reads the TT Liberty files of the RVT, LVT and SLVT cells
+and writes one Verilog model of each cell into ``build/checks/cells.v``. The
+clock gate has no function in Liberty, so its model and the SRAM models are
+those of ``tb/models``. The kit's files are read where they lie.
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_shift.py LEVEL`` (``make scan-shift-LEVEL``) checks the routed
+netlist of a level, and at the top the routed netlists of the partitions with
+it. It first traces each chain from ``scan_in[k]`` to ``scan_out[k]``:
+
+- From a scan flop's ``QN`` to the next ``SI`` it follows buffers and
+  inverters, counting the inverters, and at the top the AND gates whose other
+  input is ``scan_en``.
+- A lockup latch (``D`` to ``Q``) counts as a latch and adds no cycle.
+- A partition's ``scan_in[j]`` is followed through chain ``j`` of that
+  partition's own netlist to its ``scan_out[j]``.
+- A chain that stops, forks, loops or ends on another ``scan_out`` bit fails.
+  So does any scan flop or latch that is on no chain or on two, a plain flop,
+  and a partition whose eight chains are not each passed once.
+
+The chain's length is its count of flops, and its polarity is the parity of
+its ``QN`` outputs and inverters. Verilator then builds the netlist with a
+generated testbench that holds ``scan_en``, ``test_mode`` and the resets at 1
+and the other inputs at 0, and runs every clock at 10 ns in phase. Flops start
+at random values. Each chain gets its own pseudo-random sequence, 64 bits
+longer than the longest chain, and is shifted for twice the longest chain plus
+64 cycles. ``scan_in`` changes 1 ns after the falling edge and ``scan_out`` is
+strobed 1 ns before the rising edge, while a lockup latch at the end of a chain
+is open. The check passes when, for every chain, each bit strobed exactly its
+length in cycles after it went in equals that bit, inverted where the polarity
+is odd. On a mismatch the script also searches for the delay and polarity at
+which the output does match, which names a short or long chain.
+
+A run that does not build, ends early, runs past its time limit or prints
+fewer strobes than cycles fails.
+
+.. list-table:: Scan chains of the routed netlists
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops a chain
+     - Lockup latches a chain
+     - Scan flops in the level itself
+   * - ``level_slice``
+     - 8
+     - 1035
+     - 0
+     - 8280
+   * - ``dispatch_reorder``
+     - 8
+     - 1227 (chains 0 and 4), 1228
+     - 0
+     - 9822
+   * - ``crop_engine``
+     - 8
+     - 6688 (chain 0), 6470 to 6472
+     - 6 (chain 0), 5
+     - 9045
+
+A chain of the top holds its own segment of about 1100 flops (chain 0 also
+the 218 ``lite_clk`` flops behind their lockup latch), then chain ``k`` of
+``u_slice0``, ``u_slice2``, ``u_slice1``, ``u_slice3`` and ``u_dispatch``,
+each followed by its lockup latch and scan gate. Every chain of every level
+shifted its sequence out unchanged after exactly its length.
+
+.. list-table:: Run times of the scan shift (shared machine, four build threads)
+   :header-rows: 1
+
+   * - Level
+     - Trace (s)
+     - Build (s)
+     - Shift cycles
+     - Simulation (s)
+   * - ``level_slice``
+     - 5
+     - 74
+     - 2134
+     - under 0.1
+   * - ``dispatch_reorder``
+     - 2
+     - 40
+     - 2520
+     - under 0.1
+   * - ``crop_engine``
+     - 5
+     - 632
+     - 13440
+     - 0.7
+
+Verilator keeps its build in ``build/checks/scan_shift/LEVEL/obj`` and
+rebuilds only when a netlist changes. It removes the functional logic, which
+cannot reach a scan output while ``scan_en`` is held at 1, so the simulation
+itself is short.
+
+Reset from an unknown state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/four_state.py LEVEL --netlist KIND`` runs one level in the
+four-state simulator from an all-X start, where ``KIND`` is ``rtl``,
+``synth``, ``final`` or the path of a netlist. The top runs with its
+partitions' netlists of the same kind. The simulator's command line is kept
+with the tools' make rules and reaches the script as ``--simulator``.
+``make four-state-LEVEL`` runs the RTL, the synthesized netlist and, once the
+level is routed, the routed netlist.
+
+The generated testbench holds every input at 0, except the ready inputs
+(``res_tready``, ``axil_bready``, ``axil_rready``, ``out_ready``) at 1 and
+``scan_en`` and ``test_mode`` at 0. The clocks run at their functional periods
+with their rising edges together, and every reset of the level is low for 16
+core cycles from time zero and rises at a falling edge. From then on, for 64
+core cycles, every 1-bit output and, in the dispatch partition, ``box_valid``,
+``cmd_credit``, ``res_credit``, ``dir_state`` and ``dir_refs`` are checked at
+each falling edge. An output that reads X or Z is an error. The RTL runs with
+its assertions. A run that ends without its verdict line or past its time
+limit fails.
+
+.. list-table:: Outputs after reset from all-X
+   :header-rows: 1
+
+   * - Level
+     - Outputs checked
+     - RTL
+     - Synthesized
+     - Routed
+   * - ``level_slice``
+     - 5
+     - pass
+     - pass
+     - pass
+   * - ``dispatch_reorder``
+     - 10
+     - fails on ``out_last``
+     - fails on ``out_last``
+     - fails on ``out_last``
+   * - ``crop_engine``
+     - 9
+     - pass
+     - pass
+     - pass
+
+In the dispatch partition ``out_last`` is a bit of the stream's output
+register, which has no reset, so it stays X until the first beat leaves. The
+top's ``res_tlast`` is reset, so the top's outputs are known. The check stands
+failed until ``out_last`` gets a reset. Each run takes under 5 s, and the
+three levels together about 11 s.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Each check was run once on a broken copy of a ``level_slice`` netlist:
+
+- With one ``SI`` pin left unconnected in the routed netlist, the trace
+  reported chain 0 broken after the flop before it and 1002 scan flops on no
+  chain.
+- With one flop's ``SE`` tied to 0, the chains traced whole and the simulation
+  failed chain 1, on 540 of 1099 bits, with no delay at which the output
+  matched.
+- With the reset input of ``u_results.write_pointer[0]`` tied high in the
+  synthesized netlist, ``res_valid`` read X from the first cycle after reset.

@@ -178,15 +178,28 @@ module dispatch_stream_output
   end
 
   // OUTPUT REGISTER
+  logic [ENTRY_BITS-1:0] output_entry;
+
+  assign output_entry = (skid_count != '0) ? skid[skid_read] : arriving;
+
   dispatch_register #(
-    .WIDTH (ENTRY_BITS)
+    .WIDTH (ENTRY_BITS - 1)
   ) u_output (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (output_load),
-    .d       ((skid_count != '0) ? skid[skid_read] : arriving),
-    .q       ({out_user, out_last, out_data})
+    .d       ({output_entry[ENTRY_BITS-1:129], output_entry[127:0]}),
+    .q       ({out_user, out_data})
   );
+
+  // The last flag is a control output, so it has a defined value from reset on.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_last <= 1'b0;
+    end else if (output_load) begin
+      out_last <= output_entry[128];
+    end
+  end
 
   assign busy = group_valid | near_valid | (skid_count != '0) | out_valid;
 
