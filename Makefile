@@ -52,6 +52,7 @@ signoff: all
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff_$$level || exit 1; \
 	done
+	$(MAKE) scan-shift four-state flat-timing check-targets
 
 # TESTS AND MODEL
 ifeq ($(wildcard tb/bench.mk),)

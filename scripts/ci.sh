@@ -39,6 +39,8 @@ step layout_top    make layout-crop_engine
 step flow_results  python3 scripts/check_flow_results.py
 step equivalence   make equiv-final
 step flat_timing   make flat-timing
+step four_state    make four-state
+step scan_shift    make scan-shift-level_slice scan-shift-dispatch_reorder
 step targets       make check-utilization check-vt-share check-floorplans check-port-budgets
 for level in level_slice dispatch_reorder crop_engine; do
   step "floorplan_$level" make "check-floorplan-$level"
