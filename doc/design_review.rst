@@ -4,19 +4,23 @@ Design review
 The architecture was reviewed before any design work by engineers who had no
 part in it and who had only the requirements and the architecture plan. They
 worked concrete cases through it and kept only the faults that they could show.
-The first review found rows 1 to 11. A second review of the fixed architecture
-found rows 12 to 16,
-which "Crop engine interface" settles. The review also rechecked the revised
-floorplan's port budgets, the tile banking and bank addressing, the 512-beat
-fill, the 138-bit queue entry, the reorder slot sizing, the SRAM derate and the
-latency count, and found nothing against them.
+The first review found rows 1 to 11. A second review of the fixed
+architecture found rows 12 to 16, which "Crop engine interface" settles. The
+review also rechecked the revised floorplan's port budgets, the tile banking
+and bank addressing, the 512-beat fill, the 138-bit queue entry, the reorder
+slot sizing, the SRAM derate and the latency count, and found nothing against
+them.
 
-The last column says whether the fix is shown to hold in the design, and by
-which run.
+The last column says whether the fix is shown to hold in the design, by which
+test or run, and with what result. The testbench results are those of its
+eleven runs on the RTL with seed 1, all of which pass. The testbench does not
+yet pass on the netlists, so no row is shown at gate level yet. The model
+results are those of ``make model`` in "Verification". Layout figures name
+their run in the run table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 3 30 7 30 16 10
+   :widths: 3 24 7 24 14 28
 
    * - No.
      - Failing case
@@ -35,7 +39,11 @@ which run.
        linked list for each level. The port holds 32 credits, one for each
        entry.
      - testbench run ``pool``, pool model
-     - to be run
+     - shown. ``pool`` passes: with their tile missing, 32 level-0 boxes fill
+       the pool while 8 boxes of other levels are still taken, ``desc_ready``
+       is low with 32 boxes queued, no packet leaves ahead of the oldest
+       waiting box, and all 56 packets are bit exact once the tile arrives.
+       ``box_queue``: no error in 41,482 states.
    * - 2
      - The slice admitted fills but could not see the boxes queued for its
        tiles in the dispatch partition or in flight on the spine. A fill into
@@ -46,7 +54,12 @@ which run.
        from binding to its last tile read, a fill is granted only at zero
        references, and fill requests travel in order with the descriptors.
      - testbench run ``fill_during_crop``, directory model
-     - to be run
+     - shown. ``fill_during_crop`` passes: a fill aimed at a buffer with five
+       queued boxes is held (980 stalled cycles, ``STATUS[2]`` set) until
+       their references clear, a fill racing an issued box and a box taken in
+       the cycle of a first beat get the outcomes of the specification, and
+       every packet is bit exact. ``directory``: no error in 4,822,242
+       states.
    * - 3
      - Boxes were matched to tiles by image tag alone, but one image spans
        several tiles of a level. With ping holding columns 0 to 31 and pong
@@ -57,7 +70,12 @@ which run.
        the box command carries the buffer index. A box larger than a tile
        after scaling is illegal and found at assignment.
      - testbench runs ``fill_during_crop`` and ``illegal``
-     - to be run
+     - shown. In ``fill_during_crop`` two tiles of one level-2 image are held
+       at once: the box in the resident tile completes before the other tile
+       is loaded, and the box in the loading tile leaves only after it.
+       ``illegal`` passes with 31 illegal boxes among 51, oversized ones at
+       every level included, each giving its error packet in arrival
+       order.
    * - 4
      - Result words already on the way reached a reorder bank in the middle of
        a packet. In the rotation workload one or two words a round hit a
@@ -69,7 +87,10 @@ which run.
        packet time.
      - testbench run ``workload`` (49.0 cycles a box, every word checked),
        reorder model
-     - to be run
+     - shown on the RTL. ``workload`` measures 49.00 cycles a box with every
+       one of 6,076 beats checked, and the bank assertion that no write meets
+       a release read holds in every run. ``reorder``: no error in 675,193
+       states.
    * - 5
      - A core reset in the middle of a tile corrupted it. After 300 of 512
        beats and a short ``rst_n``, the SoC resumes at beat 300, the engine
@@ -78,7 +99,11 @@ which run.
      - A first-beat flag in ``fill_user``. After ``rst_n`` beats are dropped
        until a first beat, and a tile cut by the reset is lost.
      - testbench run ``core_reset``
-     - to be run
+     - shown. ``core_reset`` passes: ``rst_n`` in mid-tile at beat 300 drops
+       the rest of the cut tile and leaves every buffer empty, a reset in
+       mid-packet cuts the packet after 14 beats, and a tile and a box offered
+       in the first cycle after the reset are taken 4 cycles later, with the
+       kept thresholds.
    * - 6
      - Counters on ``lite_clk`` missed core events. With aligned edges
        ``lite_clk`` samples only every second core edge, so a box accepted on
@@ -87,7 +112,9 @@ which run.
      - Counters count in the core domain and are read through a copy loaded
        on the core cycles aligned with ``lite_clk``.
      - testbench run ``registers``
-     - to be run
+     - shown. ``registers`` passes: boxes accepted on both core edges of a
+       ``lite_clk`` cycle and five on consecutive cycles are all counted, and
+       the counters read 9 as expected.
    * - 7
      - The slice's ring of macros did not fit in 245 x 118 um. A macro has all
        its signal pins on one 42 um side and may not be rotated, so twelve or
@@ -98,7 +125,10 @@ which run.
        other across a pin channel of about 10 um, and the four blocks stand
        along the outer edge.
      - slice floorplan and placement run
-     - to be run
+     - shown. Runs ``slice-p3`` and ``slice-p4``: 16 macros in R0 or MY, pin
+       channels without rows, no global-route overflow (tightest gcell
+       121 %). Run ``slice-r4``: the blocks at a 45.36 um column pitch route
+       with no router marker.
    * - 8
      - Two reorder macros across the 56 um dispatch strip made a 168 um stack
        that covered the spine's entry on its west edge, leaving about 720
@@ -108,7 +138,12 @@ which run.
        south of it, with the middle of the west edge free for pins and one more
        stage for the south group's read data.
      - dispatch floorplan and placement run, top placement run
-     - to be run
+     - shown. Run ``dispatch-r4`` routes with no marker, with the west edge
+       free of macros and its 1,120 pins over the middle 110 um. In run
+       ``top-r7`` the channel west of ``u_dispatch`` carries 292 vertical
+       routes on 703 tracks below the spine, the busiest spine cross-section
+       1,118 routes (32 % of the drawn tracks), and global routing ends with
+       no overflow.
    * - 9
      - A fill request raised at the FIFO's head cost about 5 cycles a tile.
        ``fill_ready`` dropped for 5 cycles at each tile boundary, which gives
@@ -118,7 +153,8 @@ which run.
        which covers the round trip, so back-to-back tiles into free buffers
        load at one beat a cycle.
      - testbench run ``fill_rate``
-     - to be run
+     - shown. ``fill_rate`` passes: eight tiles into free buffers load in
+       4,096 cycles, 512 each, with ``fill_ready`` high throughout.
    * - 10
      - A held fill stops the shared fill port for all slices. A level-0 fill
        held for about 1,960 cycles leaves three slices idle.
@@ -127,7 +163,10 @@ which run.
        at free buffers. The specification states that a held fill stops fills
        for every level. Row 15 adds the close bits.
      - testbench runs ``registers`` and ``fill_during_crop``
-     - to be run
+     - shown. ``registers`` reads each buffer's state before, during and
+       after a fill, and with three boxes bound to a loading tile.
+       ``fill_during_crop`` shows the held fill with ``STATUS[2]`` set and
+       ``fill_ready`` low.
    * - 11
      - The north-east pocket had no room. It offered at most 56 x 11 um for
        162 output registers and a six-beat skid buffer, and all result pins
@@ -137,7 +176,11 @@ which run.
        dispatch strip ends below a pocket of about 63 x 30 um that holds only
        the port registers, and the result pins spread over its east edge.
      - top placement run
-     - to be run
+     - shown for the first revision, open for the revised floorplan. Run
+       ``top-r7``: all 326 result-stream registers in the pocket, which is
+       74.42 x 30.04 um and 9.1 % used after placement and 9.6 % after
+       routing, and the 165 result pins spread over 5 to 95 % of its east
+       edge. The revised floorplan's pin move is not built yet.
    * - 12
      - Younger boxes of a level bind both tile buffers while the oldest box of
        that level waits for a third tile. Boxes of a level are computed in
@@ -147,7 +190,11 @@ which run.
        older box of its level is bound. A tile replaced meanwhile must be
        loaded again.
      - testbench run ``fill_during_crop``, directory model
-     - to be run
+     - shown. In ``fill_during_crop`` an older level-1 box waits for a
+       missing tile behind two resident ones: the younger boxes take no
+       references, the missing tile is granted at once, and all complete in
+       order. ``directory``: no error. ``directory_old_rule`` finds the
+       deadlock of the old rule.
    * - 13
      - The release decision waited for ``res_tready``. A consumer that waits
        for ``res_tvalid`` before it raises ready, as AXI4-Stream allows,
@@ -157,7 +204,10 @@ which run.
        room. The flag is high whenever the buffer is empty, and the buffer
        holds every read in flight.
      - testbench run ``backpressure``
-     - to be run
+     - shown. ``backpressure`` passes with a random ``res_tready``, a consumer
+       that raises ready only after it sees ``res_tvalid``, and a long stop.
+       ``reorder``, with a consumer whose ready changes in any cycle: no
+       error.
    * - 14
      - Boxes that wait for a tile being loaded bind only once it is resident.
        Before then the buffer has no references, so another fill can replace
@@ -166,7 +216,10 @@ which run.
      - A box can bind, and take its reference, to a loading buffer whose tag
        and origin match. It is issued once the buffer is resident.
      - testbench run ``fill_during_crop``, directory model
-     - to be run
+     - shown. ``registers`` shows three boxes bound to a loading buffer
+       (``BUFFER_STATE`` loading with three references). In
+       ``fill_during_crop`` the box in the loading tile completes after the
+       tile. ``directory``: no error.
    * - 15
      - A fill held for one level stops the fill port, and with it the tile that
        the oldest box needs. The held fill waits for references that the
@@ -176,7 +229,10 @@ which run.
        Software closes the buffer, waits for zero references, then sends the
        tile, so a fill is never held.
      - testbench run ``fill_during_crop``, directory model
-     - to be run
+     - shown. In ``fill_during_crop`` a tile sent to a closed buffer by the
+       close-bit protocol is never held (no stalled cycle, ``STATUS[2]``
+       clear). ``directory`` finds no error and ``directory_no_close`` finds
+       the deadlock without close bits.
    * - 16
      - After a core reset cuts a packet, the SoC resends the interrupted box
        with the same sequence number, and the consumer joins the cut packet
@@ -186,4 +242,6 @@ which run.
        and is 34 bits wide. The consumer discards an unfinished packet when it
        sees a first beat.
      - testbench run ``core_reset``
-     - to be run
+     - shown. ``core_reset`` cuts a packet after 14 beats, and the scoreboard
+       checks the first-beat and error bits of ``res_tuser`` on every beat,
+       including the first beat of the next packet.

@@ -3,22 +3,31 @@ Implementation
 
 The crop engine is built in three levels. ``level_slice`` and
 ``dispatch_reorder`` are hardened partitions, each synthesized, laid out and
-signed off on its own, and ``crop_engine`` places four copies of the first and
-one of the second as blocks beside its own logic. The make targets are those of
-the root ``Makefile``, and "Tools" (Steps) names the program behind each of
-them.
+signed off on its own. ``crop_engine`` places four copies of the slice and one
+of the dispatch partition as blocks beside its own logic, and reads them
+through the views that their routed databases give. Every level is built at
+full size, with ``CHANNELS`` = 16, from synthesis to GDS.
+
+The make targets below are those of the root ``Makefile`` and the files that it
+includes. ``make all`` synthesizes every level and lays out the two partitions
+and the top. The tools' own notes ("Tools", Steps) name the program behind each
+target. Figures name the run that made them, as the run table lists it (for
+example run ``top-r7``), and the run records give the reports behind them.
+Paths through the SRAM macros rest on a typical-only SRAM model, so every
+figure that includes them is an estimate. The partitions' views, and with them
+every top-level path into or out of a partition, rest on the same model.
 
 Synthesis
 ---------
 
-Each level is synthesized alone, at full size, from the RTL files that its
-design file (``designs/LEVEL.json``) lists and against its functional
-constraints. ``make synth-LEVEL`` writes ``build/LEVEL/synth.v`` and then counts
-the cells by threshold voltage with ``scripts/vt_share.py``, which fails the
-target if SLVT cells are more than 32% of the cells. The same script reads a
-placed or routed DEF. The top is synthesized with ``level_slice`` and
-``dispatch_reorder`` as black boxes, since their timing reaches the top
-through their own views at layout.
+``make synth-LEVEL`` (``make synth`` for all three) synthesizes one level at
+full size from the RTL files that its design file (``designs/LEVEL.json``)
+lists, against its functional constraints. It writes ``build/LEVEL/synth.v``,
+with ``results.txt`` and ``cells.txt`` beside it, and then counts the cells by
+threshold voltage with ``scripts/vt_share.py``, which fails the target if SLVT
+cells are more than 32% of the cells. The top is synthesized with
+``level_slice`` and ``dispatch_reorder`` as black boxes, since their timing
+reaches the top through their own views at layout.
 
 - Synthesis maps to the slow corner (SS, 0.63 V, 100 C) and may use LVT, RVT
   and SLVT cells. The leakier twin of each cell is priced higher, so SLVT
@@ -33,11 +42,7 @@ through their own views at layout.
   the DFFLQ family and the flop with set and reset) are barred.
 - The clock gates are those that the RTL places through its ``clock_gate``
   wrapper, with ``scan_en`` on their test enable, and every other ICG cell is
-  barred. Asked to infer gates of its own in the dispatch partition, synthesis
-  placed none, as none could be placed with the registers kept or none would
-  save more than it cost.
-- ``make equiv-LEVEL`` proves the netlist equal to the RTL, with the macros
-  and, at the top, the partitions compared at their pins.
+  barred.
 
 .. list-table:: Synthesis at ``CHANNELS`` = 16 (estimated wires, ideal clocks)
    :header-rows: 1
@@ -74,28 +79,32 @@ through their own views at layout.
      - +8 ps
      - 0 ps
      - 0 ps
-   * - Cells in the plan
+   * - Cells in the plan (estimate)
      - 62,000
      - 35,000
      - 25,000
-   * - Planned cells of the limits
+   * - Cells in the locked limits
      - 124,000
      - 70,000
      - 50,000
 
-The slack is synthesis's own estimate of the layout, with buffers on the wide
-nets that it leaves to placement and with the 10% derate. Timed with ideal
-clocks and no such buffers, the worst paths miss by 61 ps in the slice (a
-column factor through the weight multiply, and the partition's ``rst_n``
-spread to the fill counters) and by 291 ps in the dispatch partition (a box's
-image tag, compared against every tile buffer), so placement must buffer these
-nets. The top's worst such path, into an event counter, misses by 3 ps. Paths
-through the SRAMs rest on their typical view and are estimates.
+These netlists are the ones that runs ``slice-r4``, ``dispatch-r4`` and
+``top-r7`` laid out. The dispatch partition's RTL has since gained a reset on
+the stream output's last flag, which these runs predate. The slack is synthesis's own estimate of the layout, with
+buffers on the wide nets that it leaves to placement and with the 10% derate.
+Timed with ideal clocks and no such buffers, the worst paths miss by 61 ps in
+the slice (a column factor through the weight multiply, and the partition's
+``rst_n`` spread to the fill counters) and by 291 ps in the
+dispatch partition (a box's image tag, compared against every tile buffer),
+so placement must buffer these nets. The top's worst such path misses by
+3 ps. Paths through the SRAMs rest on their typical view and are estimates.
 
 ``CHANNELS`` = 16 is the most that the architects accept, and the slice still
-comes to about two thirds of the planned 62,000 cells, so ``CHANNELS`` stays at
-16. Every level is far below the 1.5 times its planned cells that sign-off
-allows.
+comes to about two thirds of the planned 62,000 cells. Nothing short of adding
+function would bring it closer, so ``CHANNELS`` stays at 16. The dispatch
+partition and the top have no sizing parameter and also come in under their
+estimates. Every level is far below the 1.5 times its planned cells that
+sign-off allows.
 
 Constraints
 -----------
@@ -104,7 +113,9 @@ Each level has one constraint file for each mode in ``constraints/``
 (``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``). They share ``common.sdc``, which
 holds the derates and the drive and load of the ports. Times are in ps and
 capacitances in fF, the units of the ASAP7 libraries. Each file is arranged by
-clock, test pins, derates and then interface.
+clock, test pins, derates and then interface. The sign-off configurations in
+``signoff/`` repeat the port budgets, drivers and loads for sign-off's own
+port checks.
 
 Clocks and modes
 ~~~~~~~~~~~~~~~~
@@ -140,9 +151,9 @@ Port budgets
 ~~~~~~~~~~~~
 
 Budgets count from the mean clock arrival at the registers. Each file sources
-the sign-off helper and sets its port delays with ``at_mean_arrival``, which
-names a register near the mean arrival as reference once the clock tree is
-built. Every minimum delay is 0.
+sign-off's SDC procedures and sets its port delays with ``at_mean_arrival``,
+which names a register near the mean arrival as reference once the clock tree
+is built. Every minimum delay is 0.
 
 .. list-table:: Top ports in ``func``
    :header-rows: 1
@@ -173,19 +184,31 @@ built. Every minimum delay is 0.
      - 357 ps
 
 The fill and result budgets are those of the revised floorplan. They are
-stricter than the 285 ps of the first floorplan, and we close both revisions
-against them, so that the change order moves only pins and wires. In
+stricter than the 285 ps of the first floorplan, and we close the first
+revision against them, so that the change order moves only pins and wires. In
 ``shift`` every port of every level has 4 ns (40% of the period), the scan
 ports included. The functional ports are idle then, and the budget keeps them
 timed before the chains are stitched.
 
-We drive every input, clocks included, with ``BUFx4_ASAP7_75t_R`` and load every
-output with 4 fF. The SoC drives the engine's ports from its own registers and
-buffers of moderate strength, and a BUFx4 (drive 4, input 0.54 fF) is such a
-buffer, below the limit of 8 that sign-off sets. The load is the input of one
-register in the SoC (0.56 fF for a DFFHQNx1) and about 20 um of wire at
-0.17 fF/um, the distance from a port to the first register or buffer beside
-it.
+Drive and load
+~~~~~~~~~~~~~~
+
+Every input of every level, clocks included, is driven by
+``BUFx4_ASAP7_75t_R``, and every output drives 4 fF.
+
+- The SoC drives the engine's ports from its own registers and buffers of
+  moderate strength. A BUFx4 (drive 4, input 0.51 fF at the slow corner) is
+  such a buffer, and sign-off accepts a port driver of drive 8 at most.
+- The load is the input of one register on the far side (0.52 fF for the D
+  pin of a DFFHQNx1) and about 20 um of wire at 0.17 fF/um, the distance from
+  a pin to the first register or buffer beside it.
+- A partition's pins face the top's registers and buffers in the spine, so
+  the same driver and load stand for them. The placement
+  stage puts a buffer beside every switching pin of a partition, so the top
+  sees one driver and one load there whatever the partition's logic is.
+
+The partitions' timing views are written without the driving cell, which would
+otherwise add the clock port's driver to every arc of the model.
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -230,16 +253,21 @@ These are all the exceptions, and each has its reason in a comment above it.
 - ``set_max_delay`` and ``set_false_path -hold`` from each raw reset pin at the
   top.
 
-Floorplan and placement
------------------------
+Partition layout
+----------------
 
 Each partition is laid out by stage scripts in ``flow/scripts``, which the
-router runs one stage at a time. A stage opens the database of the stage before
-it and saves its own under ``build/LEVEL/STAGE/``, so a changed script reruns
-the flow from its stage on. Settings that all levels share are in
-``flow/settings.tcl``, and each level's own are in ``flow/LEVEL/config.tcl``.
-``make layout-LEVEL`` runs the stages, draws the pictures, writes the views and
-checks the result. Every run of the router uses four threads.
+router runs one stage at a time. A stage opens the database of the stage
+before it and saves its own under ``build/LEVEL/STAGE/``, so a changed script
+reruns the flow from its stage on. Settings that all levels share are in
+``flow/settings.tcl``, grouped by stage, and each level's own are in
+``flow/LEVEL/config.tcl``. Every run of the router uses four threads, and two
+runs of the whole flow on one netlist gave identical DEF files and reports.
+
+``make layout-LEVEL`` (``make layout`` for both partitions) runs every stage,
+writes the GDS and the views, draws the pictures and checks the placed and the
+routed layout. ``make place-LEVEL`` stops after placement and
+``make route-LEVEL`` after detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +276,7 @@ checks the result. Every run of the router uses four threads.
      - Script
      - What it does
    * - Floorplan
-     - ``floorplan.tcl``
+     - ``floorplan.tcl``, ``flow/floorplan.py``
      - reads the netlist and constraints, sizes the outline, places the
        macros and pins, cuts the rows
    * - Power grid
@@ -262,8 +290,24 @@ checks the result. Every run of the router uses four threads.
      - swaps the flops for scan flops, places once, stitches eight chains
    * - Placement
      - ``place.tcl``
-     - timing-driven placement, design repair, legalization, reports, one
-       global route for congestion
+     - timing-driven placement, port buffers, design and setup repair,
+       legalization, one global route for congestion
+   * - Clock tree
+     - ``cts.tcl``, ``clocks.tcl``
+     - the register tree, the macros' own tree 50 ps early, setup and hold
+       repair
+   * - Global route
+     - ``groute.tcl``
+     - global route, repair on its wires, incremental route
+   * - Detailed route
+     - ``route.tcl``
+     - detailed route, fill, design rule check, DEF and netlist
+   * - Timing
+     - ``timing.tcl``
+     - extraction, timing at both corners
+   * - GDS
+     - ``flow/stream.py``
+     - the routed DEF with the kit's cell layouts merged in
    * - Views
      - ``views.tcl``
      - abstract LEF, and a timing model for each corner
@@ -292,14 +336,31 @@ works the outline out from it.
      - Target
      - Set side
      - Core margin
+     - Die
+     - Rows
+     - Utilization
    * - ``level_slice``
      - 63 %
      - width over height 2.08
      - 2.16 um
+     - 247.10 x 118.80 um
+     - 11,168 um2
+     - 63.22 %
    * - ``dispatch_reorder``
      - 62 %
-     - height 250 um
+     - height 250.02 um
      - 2.16 um
+     - 74.41 x 250.02 um
+     - 8,617 um2
+     - 61.96 %
+
+The sizes are those of runs ``slice-r4`` and ``dispatch-r4``, and the
+utilization is measured on the scan-swapped DEF by ``scripts/utilization.py``.
+In the slice 6,985 um2 of cells and 76 um2 of taps fill 11,168 um2 of rows,
+and in the dispatch partition 5,279 um2 and 60 um2 fill 8,617 um2. The rest of
+each outline goes to the macros, their halos, the pin channels, the gaps
+between macro blocks and the core margin: 6,952 um2 of the slice's
+29,356 um2 and 4,165 um2 of the dispatch partition's 18,604 um2.
 
 A macro whose base lies on a multiple of 2.16 um sits on a row boundary and has
 its M4 pins on M4 tracks, so the core margin is 2.16 um and the macros that
@@ -315,24 +376,32 @@ Macros
 ~~~~~~
 
 Macros are found by master name and assigned to blocks by instance name, with
-the patterns of ``macro_blocks``. All 139 signal pins of a macro lie on one
-42 um side on M4. In a 2x2 block the left column is mirrored (MY) and the right
-column is R0, so both face a pin channel of 10 um. Macros are never rotated.
-The channel is narrower than 14 um, so it holds no rows, and the placer puts no
-cell there.
+the patterns of ``macro_blocks``. All 139 signal pins of a ``fakeram_256x64``
+lie on one 42 um side on M4. In a 2x2 block the left column is mirrored (MY)
+and the right column is R0, so both face a pin channel of 10 um. Macros are
+never rotated. The channel is narrower than 14 um, so it holds no rows, and the
+placer puts no cell there.
+
+The two macros of a column stand at least 2 um apart, each with its base on
+the 2.16 um grid, which gives a pitch of 45.36 um. Abutted, the lower macro's
+M4 obstruction left the upper macro's lowest pin without a legal way in (eight
+spacing markers in run ``slice-r1``). A 2x2 block is therefore 43.45 um wide and
+87.36 um high.
 
 - In ``level_slice`` the four parity banks stand along the south edge, west to
   east in the order (even row, even column), (even, odd), (odd, even),
   (odd, odd). The outer blocks are flush with the core's west and east edges,
-  and the gaps between blocks (22 um) hold rows. In each block tile 0 is the
-  lower row and tile 1 the upper, and macro 0 of a bank word is the left
-  column.
-- In ``dispatch_reorder`` the groups stand against the east edge, levels 0 and
-  1 at the north end (10.8 um below the edge, which leaves room for the stream
-  output) and levels 2 and 3 at the south end. Each level's two macros form
-  one row of its group, the lower level below. The three queue macros are
-  stacked in R0 at the middle of the east edge, with their pins facing west.
-  The logic column west of the groups is 23 um wide at present.
+  and the gaps between blocks (23 um) hold rows. The blocks take 242.8 um of
+  the 247.1 um width, and the band between them and the north edge is 29.3 um
+  high. In each block tile 0 is the lower row and tile 1 the upper, and
+  macro 0 of a bank word is the left column.
+- In ``dispatch_reorder`` the two groups stand against the east edge, levels 0
+  and 1 at the north end (their top 13.6 um below the edge, which leaves room
+  for the stream output) and levels 2 and 3 at the south end. Each level's two
+  macros form one row of its group, the lower level below. The three queue
+  macros (``fakeram_32x46``) are stacked in R0 at a pitch of 15.12 um between
+  the groups, against the east edge, with their pins facing west. The logic
+  column west of the groups is 24.6 um wide.
 
 Pins
 ~~~~
@@ -384,7 +453,9 @@ North and south pins are on M5, west and east pins on M4 and M6.
 
 The slice's north edge faces the spine in the top, and upper slices are
 mirrored with MX there. The fill pins lie west, where the fill bus arrives, and
-the result pins east, towards the dispatch partition.
+the result pins east, towards the dispatch partition. The dispatch
+partition's 1,120 west pins lie between 70.0 and 180.0 um from its south edge,
+110 um in the middle of the edge, and its 165 stream pins on the north edge.
 
 Power grid
 ~~~~~~~~~~
@@ -412,9 +483,9 @@ Power grid
 The M5 straps run over the macros and drop onto their M4 supply bars through a
 macro grid with the 2 um halo. The M6 straps are the partition's supply pins,
 which the top feeds from its own grid. Nothing in a partition lies above M6.
-The closing notes ask for a wider cut pitch only on vias from M6 up, which the
-top builds, so the partitions keep the default vias. ``global_connect`` joins
-every cell's supply pins after the grid, the taps and the scan swap.
+Only the top's vias from M6 up need a wider cut pitch, so the partitions keep
+the default vias. ``global_connect`` joins every cell's supply pins after the
+grid, the taps and the scan swap.
 
 Taps
 ~~~~
@@ -437,115 +508,212 @@ After a first global placement the flops are ordered along a serpentine of
 10 um bands, west to east and back, and cut into eight chains of equal length
 from ``scan_in[k]`` to ``scan_out[k]``. A chain never ends on a synchronizer's
 first stage. The buffers and ties that drove the RTL's constant scan outputs are
-removed. SDFH has only a QN output, so every chain inverts between flops.
+removed. SDFH has only a QN output, so every chain inverts between flops. A
+partition has one clock, so its chains need no lockup latch.
 
 Placement
 ~~~~~~~~~
 
 Placement is timing-driven and routability-driven at a density of 0.68, with
 the functional constraints read, so derates and uncertainty are the SDC's.
-``repair_design``, legalization and ``check_placement`` follow. Setup and hold
-are reported at the slow corner on estimated wires with ideal clocks. The
-placed design is saved and written as ``build/LEVEL/place/placed.def``. One
-global route of the placed design then gives the overflow, and its segments
-feed ``flow/congestion.py``, which maps demand over tracks for each 2.16 um
-square. The routes are not kept.
 
-Repair may not resize the scan flops or add registers or clock gates. Resizing
-the scan flops was tried on the slice and lost 17 ps of worst slack on average
-over three seeds.
+- ``buffer_ports`` puts a buffer beside every switching port (479 in the slice,
+  1,280 in the dispatch partition). Before this, sign-off's ``electrical``
+  check failed on ports that met logic without a buffer (runs ``slice-r2`` and
+  ``dispatch-r2``).
+- ``repair_design`` and legalization follow, then ``repair_timing -setup`` on
+  the legal placement and a second legalization. Setup repair here took the
+  slice from -88.8 ps to +22.4 ps (runs ``slice-p4`` and ``slice-p4-repair``),
+  because the misses lie on nets that fan out from single registers across the
+  die (the interpolator weights and the tile select), which legalization and
+  slew repair lengthen.
+- Repair may not resize the scan flops or add registers or clock gates.
+  Resizing the scan flops was tried on the slice and lost 17 ps of worst slack
+  on average over three seeds.
+
+The placed design is saved and written as ``build/LEVEL/place/placed.def``.
+One global route of it gives the overflow, and its segments feed
+``flow/congestion.py``, which maps demand over tracks for each 2.16 um square.
+The routes are not kept.
+
+Clock tree
+~~~~~~~~~~
+
+The macros leave the ``clk`` net before the tree is built, so that the tree
+balances the registers alone. The register tree is built from
+``BUFx16f_ASAP7_75t_L`` at the root down to ``BUFx4f``, with a skew target of
+30 ps and clock wires estimated on M5, where the trunks run.
+
+The macros then get a tree of their own. A root buffer beside the register
+tree's root takes them from the clock port on a net of their own, so nothing on
+the register tree changes. Delay stages of the slowest size go in ahead of that
+root until one more would overshoot by more than it closes, and the last stage
+takes the size that puts the macros' mean arrival nearest 50 ps ahead of the
+registers' mean at the slow corner. It is sized again after the setup repair,
+because the repair moves the registers' mean by a few ps.
+
+The offset serves the macros' hold. A macro input needs 50 ps of hold,
+and the registers beside the macros would otherwise need several hold buffers
+on each of about 1,200 macro inputs in a slice. The registered address and data
+paths into the macros can afford the setup that they lose, and the read path,
+which starts at the macro's clock, gains it. Setup and then hold are repaired
+after the tree, hold to 5 ps in hand, since a partition's hold may read some ps
+worse in flat timing at the top.
+
+Two earlier designs of the macro clock were dropped. A buffer for each macro on
+a nearby net of the register tree (run ``slice-c1``) met the offset but raised
+the registers' spread from 24.6 to 43.8 ps, and a single buffer for each bank
+block gave the lower macros' clock pins 200 ps of slew.
+
+.. list-table:: Clock after routing, extracted
+   :header-rows: 1
+
+   * - Figure
+     - ``level_slice`` (run ``slice-r4``)
+     - ``dispatch_reorder`` (run ``dispatch-r4``)
+   * - Register insertion, spread, slow corner
+     - 232.7 ps, 23.0 ps
+     - 225.6 ps, 26.4 ps
+   * - Register insertion, spread, fast corner
+     - 134.7 ps, 19.9 ps
+     - 133.2 ps, 17.4 ps
+   * - Macro offset by block, slow corner
+     - 51.7, 47.5, 46.7, 50.7 ps
+     - 53.0, 58.5, 56.9 ps (north group, south group, queue)
+   * - Macro offset by block, fast corner
+     - 24.6, 25.9, 25.3, 24.0 ps
+     - 27.0, 30.4, 29.9 ps
+   * - Buffers in the register tree and the macro tree
+     - 694, 20 and one delay stage
+     - 730, 14 and one delay stage
+   * - Macro clock pin slew
+     - at most 36.0 ps
+     - at most 35.1 ps
+
+The offset at the fast corner is about half, because the delays scale with the
+corner. In the dispatch partition the registers came 6 ps and the macros 10 to
+11 ps earlier after routing than the clock-tree stage estimated, which left the
+offset 3 to 9 ps above its target.
+
+Routing
+~~~~~~~
+
+Signals route on M2 to M6 and clocks on M4 to M6. The global route stage
+routes, repairs slew, setup and hold (to 5 ps in hand) on its wires, and
+follows the repairs with an incremental route. The kit's LEF files state no
+antenna rules, so the antenna check finds nothing to repair.
+
+Detailed routing must leave no net unrouted. The rows are then filled with
+plain fillers of each threshold voltage, since a gap takes the implant of its
+neighbours, and the router's rule check runs again over the filled rows. Any
+marker stops the stage. The stage writes ``build/LEVEL/route/final.def`` and
+the netlist ``final.v``, which leaves out taps and fillers.
+
+Extraction and timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The timing stage extracts the routed layout with the kit's extraction rules
+into ``build/LEVEL/timing/final.spef``. ASAP7 has one set of rules, so both
+corners read the same parasitics and the fast corner has no minimum-RC wires
+of its own. Setup and hold are reported at the slow and the fast corner in one
+session.
+
+GDS
+~~~
+
+``flow/stream.py`` writes ``build/LEVEL/final.gds`` from the routed DEF with
+KLayout's DEF reader and the kit's layer map, and merges in the kit's cell
+layouts of the three threshold voltages. Port shapes go on the pin datatype
+beside the drawn metal. The kit ships the SRAMs as abstracts, so their cells
+stay empty in the GDS.
 
 Views
 ~~~~~
 
-The views for the top are written from the placed database under
-``build/LEVEL/views/``: ``abstract.lef`` (outline, pins, obstructions and M6
-supply pins), ``slow.lib`` and ``fast.lib``. Each timing model comes from a
-session with only its corner's libraries, since a session with both gives the
-fast model the slow clock-to-output. The constraints are copied without their
-``set_driving_cell`` lines, which would otherwise add the clock port's driver
-into every arc.
+The views for the top are written from the routed database and its extracted
+parasitics under ``build/LEVEL/views/``: ``abstract.lef`` (outline, pins,
+obstructions and M6 supply pins) and ``slow.lib``, ``typical.lib`` and
+``fast.lib``. Sign-off times the top at the typical corner too, so it needs
+the typical model.
+
+- Each timing model is written in a session that reads only its own corner's
+  libraries. With two corners loaded, the fast model took the slow
+  clock-to-output and hid hold misses at the top.
+- The constraints are copied without their ``set_driving_cell`` lines, and the
+  clocks are propagated, so the model's arcs count from the clock pin through
+  the routed tree. The top reads each partition's insertion delay from these
+  models.
 
 Checks
 ~~~~~~
 
-``scripts/check_floorplan.py`` holds the placed DEF and the settings to the
-targets, and exits non-zero on any miss: utilization at the floorplan (from the
-swapped DEF, within half a point), macro orientation (R0 or MY), macros inside
-the die, no cell and no row in a macro's halo, every pin on its group's edge
-and layers, no signal or supply wire above M6, and eight chains that cover
-every scan flop once without ending on a synchronizer. A chain may pass
-buffers, inverters, lockup latches and the same chain of a hardened partition.
-For the top, settings for channel widths and the M7 reservation add those
-checks.
-``make check-floorplan-LEVEL`` runs it.
+``scripts/check_floorplan.py`` holds the placed and the routed DEF and the
+settings to the targets, and exits non-zero on any miss: utilization at the
+floorplan (from the swapped DEF, within half a point), macro orientation (R0 or
+MY), macros inside the die, no cell and no row in a macro's halo, every pin on
+its group's edge and layers, no signal or supply wire above M6, and eight
+chains that cover every scan flop once without ending on a synchronizer.
+``make check-floorplan-LEVEL`` runs it on both DEF files, and
+``make layout-LEVEL`` ends with it.
 
 Results
 ~~~~~~~
 
-The figures come from the first netlists of the partitions' RTL, at the slow
-corner with estimated wires and ideal clocks. The SRAM model is typical only, so
-paths through macros are estimates.
-
-.. list-table::
+.. list-table:: Partitions after routing
    :header-rows: 1
 
    * - Figure
-     - ``level_slice``
-     - ``dispatch_reorder``
-   * - Cells in the netlist
-     - 41,755
-     - 25,994
-   * - Die
-     - 244.30 x 117.45 um
-     - 72.90 x 250.02 um
-   * - Core
-     - 239.98 x 113.13 um
-     - 68.58 x 245.70 um
-   * - Rows
-     - 11,126 um2
-     - 8,602 um2
-   * - Utilization at the floorplan
-     - 63.04 %
-     - 61.98 %
-   * - Setup WNS, TNS
-     - -88.8 ps, -4,719 ps
-     - -4.9 ps, -8 ps
-   * - Hold WNS (ideal clocks)
-     - -6.5 ps
-     - -6.6 ps
-   * - Global-route overflow
-     - 0
-     - 0
-   * - Wall time of floorplan, grid, taps, scan, placement
-     - 1, 1, 1, 4, 15 s
-     - 1, 0, 1, 3, 10 s
-   * - Wall time of the slow and fast views
-     - 3, 3 s
-     - 3, 2 s
+     - ``level_slice`` (run ``slice-r4``)
+     - ``dispatch_reorder`` (run ``dispatch-r4``)
+   * - Cells in the netlist (macros aside), registers
+     - 41,436, 8,280
+     - 26,220, 9,822
+   * - Cells after routing (taps and fill aside)
+     - 51,760
+     - 33,730
+   * - Cell area after routing, taps included
+     - 7,918 um2
+     - 6,046 um2
+   * - Setup WNS after placement (ideal clocks)
+     - +23.4 ps
+     - +30.9 ps
+   * - Hold buffers, clock tree and global route stages
+     - 2,442 and 1,333
+     - 2,715 and 807
+   * - Setup WNS, hold WNS, extracted (TNS 0)
+     - +11.2 ps, +5.8 ps
+     - +35.2 ps, +6.9 ps
+   * - Global-route overflow, router markers
+     - 0, 0
+     - 0, 0
+   * - Wire
+     - 433,773 um
+     - 312,858 um
+   * - SLVT share
+     - 13.2 %
+     - 12.1 %
+   * - Sign-off of slack, electrical, routing, placement, macros and grid
+     - every item passes, setup +15.6 ps, hold +6.8 ps
+     - every item passes, setup +40.3 ps, hold +6.7 ps
 
-The slice misses the placement budget of -36 ps, by amounts that vary from run
-to run (-52 to -105 ps over seeds and a 0.1 um move of the clock pin). Its worst
-paths start at single registers that drive every bank or lane: the weights of
-the interpolator and the tile select of the neighbour swap. A trial with setup
-repair after legalization reached +22 ps, so sizing and buffering can recover
-the miss, but the placement stage leaves that repair to the clock-tree stage.
-The run records (``runs/level_slice_floorplan.rst``) give the paths and the RTL
-changes that remove them. The dispatch partition meets the budget, with three
-endpoints below zero (worst -4.9 ps here, -11.1 ps in an earlier run of the
-same database). Its strip fits the top at its present size but not at the
-planned 35,000 cells, as ``runs/dispatch_reorder_floorplan.rst`` shows.
-The pictures of the placed partitions are ``runs/LEVEL_place.png``.
+Setup binds at the slow corner and hold at the fast one. The sign-off figures
+are those of runs ``slice-r4-signoff`` and ``dispatch-r4-signoff``, which ran
+those six checks alone. The run records "level_slice: clock tree, routing and
+GDS" and "dispatch_reorder: clock tree, routing and GDS" give the paths and
+the reports. The pictures are ``runs/LEVEL_place.png``,
+``runs/LEVEL_congestion.png`` and ``runs/LEVEL_route.png``.
 
-Top-level floorplan
--------------------
+Top level
+---------
 
 The top level ``crop_engine`` is laid out by stages of its own and by some of
 the partitions' stages, with the partitions read as hardened blocks through the
 views that their routed databases give. ``make layout-crop_engine`` copies
 those views, runs the stages to the routed database, the GDS and the extracted
-timing, draws the pictures and checks the placed and the routed layout. The
-top's own scripts and settings are in ``flow/crop_engine``.
+timing in both modes, draws the pictures and checks the placed and the routed
+layout. ``make place-crop_engine`` and ``make route-crop_engine`` stop after
+placement and after detailed routing. The top's own scripts and settings are
+in ``flow/crop_engine``.
 
 .. list-table::
    :header-rows: 1
@@ -602,13 +770,21 @@ top's own scripts and settings are in ``flow/crop_engine``.
 Outline
 ~~~~~~~
 
-The outline follows from the partitions' routed sizes. Across, the die holds
-two slices, a channel, and the dispatch strip, with each channel as wide as it
-may be, 12 um, rounded down to the partition grid. The height is half the
-width, rounded to whole rows. The south slices stand 1.08 um above the south
-edge, the north slices are flush with the north edge, and the spine takes the
-height that the two slice rows leave. The dispatch strip is flush with the
-east edge and stands as high as a 30 um pocket above it allows.
+The outline follows from the partitions' routed sizes.
+
+- Across, the die holds two slices, a channel, a second channel and the
+  dispatch strip. Each channel is as wide as it may be, 12 um, rounded down to
+  the 0.192 um partition grid, which gives 11.904 um. The width,
+  2 x 247.104 + 2 x 11.904 + 74.412 um, is rounded up to whole sites:
+  592.434 um.
+- The height is half the width, rounded to whole rows: 296.190 um, a ratio of
+  2.0002.
+- The south slices stand 1.08 um above the south edge and the north slices are
+  flush with the north edge. The spine takes the height that the two slice rows
+  leave, 296.19 - 1.08 - 2 x 118.80 = 57.51 um.
+- The dispatch strip is flush with the east edge and stands as high as a 30 um
+  pocket above it allows, on the partition grid. Its origin is 16.128 um above
+  the south edge, and the pocket above it is 74.42 x 30.04 um.
 
 Partition origins lie on a 0.192 um grid, which puts the dispatch partition's M4
 and M6 pins and the slices' M5 pins on the top's tracks. Mirroring about the x
@@ -649,12 +825,11 @@ well.
      - 518.02, 16.13
      - 74.41 x 250.02
 
-The die is 592.43 x 296.19 um, and every channel is 11.90 um wide. The slices
-are found as the instances of ``level_slice`` and placed by the level in their
-name, so every slice faces the spine with its ports and its clock pin at the
-middle of that edge. The spine is 57.5 um high, more than the planned 50 um,
-because the 2:1 outline of the real partitions leaves that much between the
-slice rows.
+The die is 592.43 x 296.19 um (175,473 um2). The slices are found as the
+instances of ``level_slice`` and placed by the level in their name, so every
+slice faces the spine with its ports and its clock pin at the middle of that
+edge. The spine is 57.5 um high, more than the planned 50 um, because the 2:1
+outline of the real partitions leaves that much between the slice rows.
 
 Rows stand only in the spine and in the pocket, 0.54 um clear of every
 partition edge and one row clear of the north edge. The spine's rows run from
@@ -703,7 +878,8 @@ above M7. Over a partition only M7 is free, because the partitions' outlines
 block M1 to M6, so every east-west route runs in the spine. The SoC's third of
 the M7 tracks is held by routing blockages over the whole height of the die:
 tracks 0 to 19 of every 60, counted from the west edge, which is 1.28 um in
-every 3.84 um. M8 and M9 carry supply only.
+every 3.84 um. That reserves 3,097 of the 9,257 M7 tracks (33.5 %) in 155
+groups. M8 and M9 carry supply only.
 
 Power grid
 ~~~~~~~~~~
@@ -742,13 +918,12 @@ Power grid
 
 The M5 and M6 straps stop at the partitions, whose outlines block those
 layers. An M7 pair stands in the middle of the free tracks after every second
-reserved group, so no supply wire lies on a reserved track. A macro grid over
-every partition joins its M6 supply pins to the M7 straps, so each partition
-takes its supply from the top's grid, which is fed from its M9 straps. Vias
-between M6 and M7 take a cut pitch of 0.34 by 0.08 um, which keeps V6 spacing
-legal, and vias between M8 and M9 a cut pitch of 0.114 um. ``global_connect``
-joins the partitions' and the cells' supply pins. No stage needs the resistance
-of M8 and M9, so none sets it.
+reserved group, so no supply wire lies on a reserved track (154 M7 supply
+wires). A macro grid over every partition joins its M6 supply pins to the M7
+straps, so each partition takes its supply from the top's grid, which is fed
+from its M9 straps. Vias between M6 and M7 take a cut pitch of 0.34 by 0.08 um,
+which keeps V6 spacing legal, and vias between M8 and M9 a cut pitch of
+0.114 um. ``global_connect`` joins the partitions' and the cells' supply pins.
 
 Scan
 ~~~~
@@ -777,14 +952,16 @@ to ``scan_out[k]``.
   columns of 10 um the flops alternate north and south, so the pocket is
   crossed once. The hop from the top's last flop into ``u_slice0`` has to be
   short, because the partition's scan input keeps its port budget in the
-  functional mode.
+  functional mode. It is now 132 to 164 um, after a serpentine order that
+  ended a segment 550 um away missed by 58.5 ps (run ``top-c1``).
 - A lockup latch (``DLLx1``, open while ``clk`` is low) follows every
   partition, and an AND gate on ``scan_en`` follows each latch. The latch opens
   at the falling edge, so its path into the next partition's scan input, or to
-  ``scan_out``, could never meet those ports' functional budgets. With
-  ``scan_en`` held low the gate holds its output at 0, which is also what the
-  RTL gives ``scan_out``. The latches are named ``scan_lockup_*`` and the gates
-  ``scan_gate_*``.
+  ``scan_out``, could never meet those ports' functional budgets (it missed by
+  258.5 ps in run ``top-p3``). With ``scan_en`` held low the gate holds its
+  output at 0, which is also what the RTL gives ``scan_out``, and the path is
+  timed in ``shift`` alone, where the latch gives it half a cycle. The latches
+  are named ``scan_lockup_*`` and the gates ``scan_gate_*``.
 - The 218 ``lite_clk`` flops head chain 0, and a lockup latch clocked by
   ``lite_clk`` follows them.
 - No segment ends on a synchronizer's first stage: such a tail trades places
@@ -800,7 +977,7 @@ Placement
 Placement is the shared stage at a density of 0.60. The pocket and the channel
 mouth over the south pins have no fence: a fence would also keep out the clock
 and repair buffers of their registers, and the nearest other rows are 90 to
-117 um away. The result-stream registers gather in the pocket by their
+117 um away. All 326 result-stream registers gather in the pocket by their
 connections and are locked beside their pins.
 
 Clock tree
@@ -810,61 +987,81 @@ The ``clk`` tree starts at the west pin in the middle of the spine and runs
 along the spine to the top's register groups and to each partition's clock pin,
 which faces the spine. The partitions stay on ``clk`` while the tree is built.
 The tree builder reads each partition's own insertion from the
-``max_clock_tree_path`` arcs of its timing view (about 233 ps at the slow
+``max_clock_tree_path`` arcs of its timing view (232 to 236 ps at the slow
 corner) and balances the partition's registers, not its pin, with the top's
-registers. A trial that took the partitions off ``clk``, built the register
-tree alone and hung the partitions on a trunk of their own balanced them as
-well, but the trunk reached the partitions' pins at 290 to 330 ps, and the
-top's registers had to wait for them at 520 to 560 ps. The tree builder's own
-tree ends at about 440 ps.
+registers. The trunk thus reaches the partitions' pins at 210 to 221 ps and
+the top's registers at 438 ps, and the partitions' registers land 7.6 to
+14.6 ps after the top's (run ``top-r7``).
+
+A trial that took the partitions off ``clk``, built the register tree alone and
+hung the partitions on a trunk of their own balanced them as well, but the
+trunk reached the partitions' pins at 290 to 330 ps, and the top's registers
+had to wait for them at 520 to 560 ps.
 
 - The tree builder may copy clock gates. A gate that serves a large group sits
   high in the tree, and the early clock there costs its enable path more than
   the port budget leaves: the stream register slice's gate, enabled from
-  ``res_tready`` with a 393 ps input budget, missed by 37 ps before.
+  ``res_tready`` with a 393 ps input budget, missed by 37.1 ps (run
+  ``top-c2``).
 - ``lite_clk`` serves only the register block, whose tree is small and ends
-  near 260 ps. Delay stages ahead of its root, 12 of them at present, bring its
-  registers level with ``clk``'s at the slow corner. They are SLVT buffers,
-  whose delay changes from the slow to the fast corner in the ratio of the
-  clock tree (1.6), so the two clocks stay close at the fast corner too. The
-  last stage is sized to the nearest target, and sized again after the setup
-  repair.
+  near 260 ps. Delay stages ahead of a root buffer of its own, 12 of them,
+  bring its registers level with ``clk``'s at the slow corner. They are SLVT
+  buffers, whose delay changes from the slow to the fast corner in the ratio of
+  the clock tree (1.6, against 1.85 for LVT buffers), so the two clocks stay
+  close at the fast corner too. The last stage is sized to the nearest target,
+  and sized again after the setup repair.
 - Each clock port drives one buffer, and every other port that reaches logic
-  has a buffer of its own, which later repairs leave in place.
+  has a buffer of its own, which later repairs leave in place (23 ports are
+  buffered here that placement left bare).
 - After the tree the constraints are read again with ``::clock_tree_built``
   set, so that the port budgets count from the tree's mean arrival, and
   ``scan_en`` and ``test_mode`` are freed from their case analysis, so that the
   shift paths get hold repair. The scan gates stay closed in the flow's timing.
   Setup and then hold are repaired, to 10 ps of hold in hand, and the
-  placement is legalized. On the global routes setup is repaired to 5 ps in
-  hand, and hold repair keeps it there: ``res_tready`` has both a late input
-  budget and hold to meet, and its hold buffers once took its setup to -2 ps
-  after extraction.
+  placement is legalized. Port paths count from a reference register's clock
+  without reconvergence credit, so their hold moves with the tree more than in
+  a partition, which is why the top keeps 10 ps where the partitions keep 5.
 
 Estimates follow the extraction rules in the top's clock tree and route stages.
 The kit's wire values, fitted on dense blocks, gave the top's sparse clock
 wires a third more capacitance than extraction did, which put ``clk`` about
 70 ps later than routed, while ``lite_clk``'s delay stages, cells alone, kept
-their estimate. ``lite_clk`` then came out 31 ps late after routing.
+their estimate. ``lite_clk`` then came out 30.9 ps late after routing and hold
+missed by 18.0 ps at an AXI4-Lite input (run ``top-r1``).
 
 Routing and fill
 ~~~~~~~~~~~~~~~~
 
-Global routing runs with the layers above and the reserved M7 tracks blocked,
-then setup, hold and design repair run on its wires, and the incremental route
-follows them. The top's rows are four fifths empty, so they are filled with
-decaps of each threshold voltage, largest first, and fillers for the gaps,
-before detailed routing. That takes about 110,000 instances, a tenth of a fill
-with fillers alone, and the detailed router routes around the decaps' M1.
-Detailed routing then runs as in the partitions, and the router's checker runs
-again over the filled rows. The results are ``build/crop_engine/route/final.def``
-and the netlist ``build/crop_engine/route/final.v``.
+Global routing runs with the layers above and the reserved M7 tracks blocked.
+Setup is then repaired to 5 ps in hand on its wires, and hold repair keeps
+that margin: ``res_tready`` has both a late input budget and hold to meet, and
+its hold buffers once took its setup to -2.2 ps after extraction (run
+``top-r6``). The incremental route follows the repairs.
 
-The timing stage extracts the routed layout and times each mode by its own
-constraints at the slow and the fast corner, with the partitions by their
-views. The GDS is the top's layout with each partition's own GDS in its cell.
-The kit's cells and the vias that a partition's GDS shares with the top's are
-checked to be drawn alike and taken once.
+The top's rows are four fifths empty, so they are filled with decaps of each
+threshold voltage, largest first, and fillers for the gaps, before detailed
+routing. That takes about 110,000 instances, a tenth of a fill with fillers
+alone, and the detailed router routes around the decaps' M1. Detailed routing
+then runs as in the partitions, and the router's checker runs again over the
+filled rows. The results are ``build/crop_engine/route/final.def`` and the
+netlist ``build/crop_engine/route/final.v``.
+
+Extraction, timing and GDS
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing stage extracts the routed layout in its functional session and
+times each mode by its own constraints at the slow and the fast corner, with
+the partitions by their views (``build/crop_engine/timing/func_timing.txt``
+and ``shift_timing.txt``).
+
+The GDS (``build/crop_engine/final.gds``) is the top's layout with each
+partition's own GDS in its cell. The kit's cells and the vias that a
+partition's GDS shares with the top's are checked to be drawn alike and taken
+once. The M7 blockages that hold the SoC's tracks are routing blockages only
+and have no shape in the GDS.
+
+The top has no views of its own yet: no abstract LEF and no timing model of
+``crop_engine`` is written.
 
 Checks
 ~~~~~~
@@ -884,19 +1081,19 @@ gate on ``scan_en``, to ``scan_out[k]`` and cover every scan flop.
 Results
 ~~~~~~~
 
-The figures come from the top's netlist of ``b76434c`` and the partitions'
-routed views, with extracted wires, propagated clocks, 5% derate, and 21 ps of
-setup and 8 ps of hold uncertainty. The partitions' views rest on a
-typical-only SRAM model, so paths into and out of them are estimates.
+The figures are those of run ``top-r7``, on the partitions' routed views, with
+extracted wires, propagated clocks, 5% derate, and 21 ps of setup and 8 ps of
+hold uncertainty. The partitions' views rest on a typical-only SRAM model, so
+paths into and out of them are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``crop_engine``
-   * - Cells in the netlist, registers
-     - 17,725, 9,045
-   * - Cells after routing (fill aside), area with taps
+     - ``crop_engine`` (run ``top-r7``)
+   * - Cells in the netlist (blocks aside), registers
+     - 17,720, 9,045
+   * - Cells after routing (taps, decaps and fill aside), area with taps
      - 37,226, 5,797 um2
    * - Die
      - 592.43 x 296.19 um (ratio 2.000)
@@ -904,6 +1101,10 @@ typical-only SRAM model, so paths into and out of them are estimates.
      - 15.5 %, 19.1 % (cells and taps)
    * - Utilization of the pocket, after placement and after routing
      - 9.1 %, 9.6 %
+   * - Setup WNS after placement (ideal clocks)
+     - +44.5 ps
+   * - Buffers added in the clock tree and global route stages
+     - 4,384 hold buffers, then 5,786 for slew and blocks and 2,765 for hold
    * - Setup WNS, functional mode
      - 5.1 ps (a lockup latch's input), 13.0 ps at a register, TNS 0
    * - Hold WNS, both modes
@@ -915,31 +1116,79 @@ typical-only SRAM model, so paths into and out of them are estimates.
    * - ``lite_clk`` registers against ``clk``'s
      - -5.5 ps slow, -10.8 ps fast
    * - Partition registers against the top's
-     - +8 to +15 ps slow, +9 to +21 ps fast
-   * - Sign-off (slack, clocks, electrical, routing, placement, macros,
-       grid)
+     - +7.6 to +14.6 ps slow, +8.9 to +21.4 ps fast
+   * - Sign-off of slack, clocks, electrical, routing, placement, macros and
+       grid (run ``top-r7-signoff``)
      - every item passes: setup +10.8 ps, hold +4.9 ps, port skew 8.2 ps
    * - Global-route overflow, router markers
      - 0, 0
    * - Wire
      - 592,000 um, 3 % of it on M7
+   * - SLVT share
+     - 7.6 %
 
-``runs/crop_engine_floorplan.rst`` and ``runs/crop_engine_route.rst`` have the
-runs, and the pictures are ``runs/crop_engine_place.png``,
+The global route of the placed top carries 1,118 routes across its busiest
+spine cross-section (x = 485 um), 32 % of the 3,521 drawn horizontal tracks in
+56.43 um, and 292 vertical routes on 703 tracks in the channel west of
+``u_dispatch`` below the spine. The whole flow, GDS and pictures included, takes
+about three and a half minutes. The run records "crop_engine: floorplan and
+placement" and "crop_engine: clock tree, routing and GDS" give the runs behind
+these choices, and the pictures are ``runs/crop_engine_place.png``,
 ``runs/crop_engine_congestion.png`` and ``runs/crop_engine_route.png``.
 
-Flat timing and target checks
------------------------------
+Equivalence
+-----------
+
+Each level's netlists are proved equal to its RTL, with the macros and, at the
+top, the partitions compared at their pins. Registers are free, not paired one
+to one, so every power-up of the netlist has to act as some power-up of the
+RTL. Only a proof passes: a difference, an exhausted budget and a refused input
+each fail the target.
+
+- ``make equiv-LEVEL`` (``make equiv``) proves the synthesized netlist.
+- ``make equiv-final-LEVEL`` (``make equiv-final``) proves the last netlist of
+  the flow, the routed ``final.v``, or the placed database where the level is
+  not routed. ``scan_en`` is held at 0 (and ``test_mode`` at the top, since
+  only the top reads it), and ``scan_out`` leaves both sides, because the RTL
+  ties it to 0 and the chains are stitched at layout. Taps, fillers and decaps
+  leave a copy of the netlist, since no library defines them. At the top the
+  partitions' ``scan_in`` pins take their RTL sources in the copy, because the
+  chains run through them and only ``scan_en`` decides whether a partition
+  reads them. The budget is 180 s a level.
+
+.. list-table:: Equivalence of the routed netlists
+   :header-rows: 1
+
+   * - Level
+     - Netlist
+     - Blocks compared at their pins
+     - Result
+     - Wall time
+   * - ``level_slice``
+     - run ``slice-r4``
+     - 16
+     - equivalent
+     - 27 s
+   * - ``dispatch_reorder``
+     - run ``dispatch-r4``
+     - 11
+     - equivalent
+     - 15 s
+   * - ``crop_engine``
+     - run ``top-r7``
+     - 5
+     - equivalent
+     - 8 s
+
+The synthesized netlists of the three levels prove equivalent as well.
+
+Flat timing
+-----------
 
 Sign-off times the top with each partition through its timing views, so it
 never sees a path inside a partition from the top, nor how far the views
 differ from the netlists that they stand for. We therefore time the engine
-flat, and hold the targets that sign-off does not measure to scripts of our
-own. Each of them exits non-zero on a miss, and on a missing or unreadable
-input.
-
-Flat timing
-~~~~~~~~~~~
+flat.
 
 ``make flat-timing`` runs ``flow/scripts/flat_timing.tcl`` in the router, one
 session for each mode and corner, because with several corners loaded the
@@ -965,10 +1214,8 @@ The same script times each level alone in the same way, the top with its
 partitions' views, for comparison. ``scripts/flat_timing.py`` writes
 ``build/flat_timing/summary.txt`` and fails on a negative setup or hold slack
 at either corner in either mode, or on a driver with loads and no parasitics.
-ASAP7 has one set of extraction rules, so both corners read the same SPEF
-files.
 
-.. list-table:: Flat timing of the routed engine (ps)
+.. list-table:: Flat timing of runs ``slice-r4``, ``dispatch-r4`` and ``top-r7`` (ps)
    :header-rows: 1
 
    * - Mode and corner
@@ -999,10 +1246,18 @@ files.
 
 TNS is 0 throughout. Paths inside a partition copy time exactly as in the
 partition alone (within 0.04 ps), and the views come within 2 ps of the flat
-netlists on every crossing. ``runs/flat_timing.rst`` has the worst paths.
+netlists on every crossing. The worst crossing is the path from a slice's last
+scan flop to the lockup latch behind it, which has half a period. The run
+record "Flat timing across the hierarchy" has the worst paths. Paths through
+the SRAMs are estimates.
 
-Target checks
-~~~~~~~~~~~~~
+Own checks
+----------
+
+Scripts of our own hold the targets that sign-off does not measure. Each exits
+non-zero on a miss, and on a missing or unreadable input. The top's floorplan
+check, the flat timing summary, the port budget check and the IR split were
+each seen to fail on broken copies of their inputs, as the run records show.
 
 ``make check-targets`` runs every check below, even after a failure, and fails
 if any of them failed. Each also has a target of its own.
@@ -1045,7 +1300,20 @@ result budgets, so the change order moves pins and wires alone. A static drop
 inside a partition adds to the top's at the partition's pins, so the IR check
 sums them, and a report or a figure that is missing fails it.
 
-.. list-table:: Target checks on the routed levels
+``make scan-shift-LEVEL`` shifts a pseudo-random sequence through every chain
+of the routed netlist (at the top through the partitions' own netlists), and
+``make four-state-LEVEL`` checks that no control output is unknown after reset
+from an all-X start, on the RTL, the synthesized and the routed netlist.
+"Verification" (Scan and reset simulations) describes both and gives their
+results.
+
+``scripts/check_flow_results.py`` reads each level's timing reports and the
+router's final rule check, and fails on a negative setup or hold slack or a
+router marker that ``signoff/pending`` does not list. ``make early-LEVEL`` runs
+sign-off's early checks on the level's placed DEF, or on its netlist before
+the level is placed.
+
+.. list-table:: Own checks on runs ``slice-r4``, ``dispatch-r4`` and ``top-r7``
    :header-rows: 1
 
    * - Check
@@ -1060,7 +1328,34 @@ sums them, and a report or a figure that is missing fails it.
      - all six layouts pass, with channels of 11.904 um and 3,097 of 9,257 M7
        tracks reserved
    * - IR split
-     - fails, because no level has a whole sign-off run with an ``ir`` figure yet
+     - fails, because no level has a recorded whole sign-off run with an
+       ``ir`` figure yet
    * - Port budgets
-     - constraints at the budgets, fill ports at least 12.82 ps and result
-       ports at least 12.75 ps of slack
+     - constraints at the budgets, fill inputs at least 46.81 ps of setup and
+       12.82 ps of hold slack, the result input 12.75 ps of setup and
+       16.33 ps of hold, outputs 23.76 ps or more
+   * - Flow results
+     - setup and hold at or above zero and no router marker at any level
+
+CI (``make ci``, ``scripts/ci.sh``) runs the lock, the model tests, the
+testbench through sign-off at every level, the flow at full size, equivalence
+of the routed netlists, flat timing, the four-state check of every level, the
+scan shift of both partitions and the target checks, except the IR split,
+which needs whole sign-off runs. ``make signoff`` runs sign-off at every level
+and then the scan shift, the four-state check, flat timing and every target
+check.
+
+Not yet run
+-----------
+
+- No level has a recorded whole sign-off run, so power, static IR drop, the
+  gate-level simulations, coverage and mutants have no recorded figure, and
+  the IR split fails. ``signoff/pending`` lists each of them with its reason.
+- The top's GDS has not been through DRC and LVS, and the top has had no
+  antenna or crossing check in sign-off.
+- The layouts predate the reset on the dispatch stream's last flag, so the
+  dispatch partition, and the top on its new views, have to be built again
+  from the current RTL.
+- The top's own abstract LEF and timing models, and a make target that
+  collects the hand-off views, are not written yet.
+- The revised floorplan and its engineering change are not built.

@@ -1,9 +1,9 @@
 Integration
 ===========
 
-``crop_engine`` is a hard block of about 590 x 296 um on ASAP7 with 75 SRAM
-macros inside. The SoC carries one. These notes say what the chip team must
-provide and observe around it. The ports, registers, formats and rules are
+``crop_engine`` is a hard block of 592.43 x 296.19 um on ASAP7 with 75 SRAM
+macros inside (run ``top-r7``). The SoC carries one. These notes say what the
+chip team must provide and observe around it. The ports, registers, formats and rules are
 defined in "Crop engine interface", and the design in "Crop engine
 specification".
 
@@ -69,7 +69,10 @@ Every port is registered inside the block near its pin.
      - 714 ps
      - 714 ps
 
-The block's own paths meet the revised budgets in both revisions.
+The block is constrained with the revised budgets in the first revision as
+well, and its own paths meet them there (run ``top-r7``, with at least
+12.75 ps of setup slack on the fill and result ports). The revised floorplan
+itself is not built yet.
 
 Clocks
 ------
@@ -141,38 +144,58 @@ Routing and power
 
 - The block routes on M1 to M7. A third of the M7 tracks over the whole block
   is left to the SoC as 20 free tracks in every 60 (1.28 um in every 3.84 um at
-  the 64 nm pitch). The LEF leaves those tracks open.
+  the 64 nm pitch), counted from the west edge. The routed DEF holds them as
+  M7 routing blockages, and no wire or supply strap of the block lies on
+  them. The block's abstract LEF, which must leave them open, is not written
+  yet.
 - M8 and M9 carry power. The SoC feeds the block through its M9 straps. The
   static drop budget of 3% on each rail is spent inside the block, 1.5% in the
   top grid and 1.5% in the partitions, and assumes an ideal supply at the M9
   straps.
-- The power at the typical corner is about 600 mW, an estimate that rests on a
-  typical-only SRAM model.
+- The power at the typical corner is about 600 mW. This is the plan's
+  estimate, which rests on a typical-only SRAM model. Neither the power nor the
+  static drop has been measured yet.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both revisions from their routed
-databases, those of the first revision in ``build/handoff/first/`` and those of
-the revised floorplan in ``build/handoff/revised/``.
+The ``Makefile`` has no hand-off target yet. The views of the first revision
+lie in the build folder as the layout targets leave them, and the revised
+floorplan has none yet.
 
-.. list-table::
+.. list-table:: Views of the first revision
    :header-rows: 1
 
    * - View
      - File
-   * - Layout
-     - ``crop_engine.gds``
-   * - Abstract
-     - ``crop_engine.lef``
-   * - Timing model, slow and fast corner
-     - ``crop_engine_slow.lib``, ``crop_engine_fast.lib``
-   * - Routed netlist
-     - ``crop_engine.v``
-   * - Parasitics
-     - ``crop_engine.spef``
+     - Made by
+   * - Layout, with the partitions' layouts merged in
+     - ``build/crop_engine/final.gds``
+     - ``make layout-crop_engine``
+   * - Routed layout
+     - ``build/crop_engine/route/final.def``
+     - ``make route-crop_engine``
+   * - Routed netlist of the top
+     - ``build/crop_engine/route/final.v``
+     - ``make route-crop_engine``
+   * - Routed netlists of the partitions
+     - ``build/level_slice/route/final.v``,
+       ``build/dispatch_reorder/route/final.v``
+     - ``make layout``
+   * - Parasitics of the top and of each partition
+     - ``build/crop_engine/timing/final.spef``,
+       ``build/LEVEL/timing/final.spef``
+     - ``make layout-crop_engine``, ``make layout``
    * - Constraints, functional and scan shift
-     - ``crop_engine_func.sdc``, ``crop_engine_shift.sdc``
+     - ``constraints/crop_engine_func.sdc``,
+       ``constraints/crop_engine_shift.sdc``
+     - kept in the repository
+
+The constraints source ``constraints/common.sdc`` and the SDC procedures of
+the sign-off command, which set the port delays from the mean clock arrival,
+so a flow that reads them elsewhere must provide those procedures. Two views
+are missing, the block's abstract LEF and its Liberty timing models. The
+partitions' own views (``build/LEVEL/views/``) serve only the top's layout.
 
 Floorplan revisions
 -------------------
@@ -182,4 +205,5 @@ edge at the north end. The revised floorplan moves the result stream to the
 east half of the north edge and raises the fill and result budgets as in the
 table above. It is made by an ECO on the first revision's routed database with
 the RTL, the clock tree and the slices unchanged, and it is signed off on its
-own. The SoC uses whichever revision matches its floorplan.
+own. The SoC uses whichever revision matches its floorplan. Only the first
+revision is built so far, and neither revision is signed off yet.

@@ -120,6 +120,52 @@ is set after the first synthesis to come nearest 62,000 slice cells. At 8
 channels the interpolator and the bank words halve and about two fifths of the
 slice's instances go.
 
+The instance counts above are the plan's estimates, and the table below gives
+the measured counts. Synthesis comes in below the estimate at every level. Synthesis counts
+cells without macros and partitions. The count after routing adds the port,
+repair and hold buffers and the clock trees, and leaves out taps, decaps and
+fillers.
+
+.. list-table:: Cells of each level against the estimate
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesis, ``CHANNELS`` = 16
+     - After routing
+     - Run
+   * - ``level_slice``
+     - 62,000
+     - 41,436 (67 %)
+     - 51,760 (83 %)
+     - ``slice-r4``
+   * - ``dispatch_reorder``
+     - 35,000
+     - 26,220 (75 %)
+     - 33,730 (96 %)
+     - ``dispatch-r4``
+   * - ``crop_engine`` own logic
+     - 25,000
+     - 17,720 (71 %)
+     - 37,226 (149 %)
+     - ``top-r7``
+   * - Total, four slices
+     - 308,000
+     - 209,684 (68 %)
+     - 277,996 (90 %)
+     -
+
+- The slice has about 41,400 cells against the 62,000 planned, with
+  ``CHANNELS`` at its maximum of 16. The parameter only removes cells below
+  that, so nothing can bring the slice closer to its estimate without adding
+  function, and ``CHANNELS`` stays at 16.
+- The dispatch partition has no sizing parameter. Its RTL holds every unit of
+  this section and comes to three quarters of the estimate.
+- The top's own logic comes to 71 % of its estimate in synthesis but grows to
+  about one and a half times it in layout. The clock tree and global route
+  stages add 7,149 hold buffers to it, and design repair on the global routes
+  5,786 more buffers.
+
 Top logic
 ~~~~~~~~~
 
@@ -199,7 +245,9 @@ Clocking
 - The ``clk`` trunk runs along the spine to each partition's clock pin and to
   the top's register groups. Top registers that talk to a partition are
   balanced to that partition's internal insertion delay, read from its timing
-  view.
+  view. After routing (run ``top-r7``) the top's registers see ``clk`` at
+  438 ps at the slow corner, the partitions' registers 7.6 to 14.6 ps later,
+  and the ``lite_clk`` registers 5.5 ps earlier.
 - Inside each slice the macros are clocked about 50 ps ahead of the slice's
   flops by a designed clock offset. A macro input needs 50 ps of hold, and
   about 1,200 macro inputs in a slice (74 inputs on each of 16 macros) are
@@ -207,7 +255,10 @@ Clocking
   buffers each. The early macro clock removes that hold requirement. The
   registered address and data paths into the macros can afford the 50 ps of
   setup that they lose, and the read path, which starts at the macro's clock,
-  gains it.
+  gains it. The dispatch partition clocks its macros early in the same way.
+  After routing the macros lead the registers by 46.7 to 51.7 ps in the slice
+  (run ``slice-r4``) and by 53.0 to 58.5 ps in the dispatch partition (run
+  ``dispatch-r4``) at the slow corner.
 - In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are held
   at 1, and the functional ports carry no budget.
 
@@ -223,7 +274,8 @@ is 49 cycles a box. Each box gives 49 result beats, so the result stream is
 fully loaded at that rate, and any idle cycle between packets or any bank stall
 costs throughput. The target is therefore 49.0 cycles per box. The testbench
 run ``workload`` measures it in steady state, with levels issued in rotation
-and tiles resident, and prints ``FIGURE cycles_per_box N``.
+and tiles resident, and prints ``FIGURE cycles_per_box N``. On the RTL it
+measures 49.00 cycles a box over the last 80 of 120 boxes.
 
 Latency
 ~~~~~~~
@@ -272,7 +324,8 @@ reorder slot holds all 49 words, so the bound counts from the end of the box's
 high, the first beat of the packet leaves within 196 + 40 = 236 cycles of the
 descriptor's acceptance. The 40 cycles cover the 16 to the first tile read and
 the pipeline from the last tile read through the interpolator, the result bus
-and the reorder buffer to the port.
+and the reorder buffer to the port. The testbench run ``workload`` measures
+228 cycles on the RTL.
 
 Timing
 ~~~~~~
@@ -309,6 +362,15 @@ an estimate. With 240 ps spent in the macro, its outputs go straight into
 registers beside it. Every partition port is registered inside the partition
 near its pin, and no top-level path spans more than about 300 um.
 
+Placement met the -36 ps budget at every level: +23.4 ps in the slice (run
+``slice-r4``), +30.9 ps in the dispatch partition (run ``dispatch-r4``) and
++44.5 ps at the top (run ``top-r7``). After routing and extraction the worst
+setup slack is +11.2 ps, +35.2 ps and +5.1 ps and the worst hold slack +5.8 ps,
++6.9 ps and +4.1 ps. Timed flat with the partitions' routed netlists, the
+engine has +7.05 ps of setup and +4.10 ps of hold. SLVT cells are 13.2 %,
+12.1 % and 7.6 % of the routed levels. These figures rest on the typical-only
+SRAM model and are estimates.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -334,7 +396,9 @@ Port budgets
 The first revision is constrained with the revised floorplan's budgets for the
 fill port and the result stream. They are stricter than 285 ps, so the first
 revision's layout already meets them and the change order touches no
-constraint of those paths.
+constraint of those paths. In run ``top-r7`` the fill inputs keep at least
+46.81 ps of setup slack and the result input 12.75 ps, and every fill and
+result output at least 23.76 ps.
 
 Cells and area
 ~~~~~~~~~~~~~~
@@ -342,7 +406,8 @@ Cells and area
 We estimate about 0.14 um2 a cell plus 10% for scan, which is 0.154 um2 a cell.
 Utilization is the standard-cell area (taps and scan flops included, before
 clock tree and repair) over the area of the placement rows, measured by our own
-script at the floorplan. All figures below are estimates.
+script at the floorplan. The area of each level below is the plan's
+estimate, and the table after it gives what the layout measured.
 
 .. list-table:: Macro sizes
    :header-rows: 1
@@ -388,12 +453,64 @@ script at the floorplan. All figures below are estimates.
      -
      -
 
-The die is about 590 x 296 um (174,640 um2, ratio 1.99). Across, it holds two
-slices, two channels of 12 um and the dispatch strip, which is
-2 x 245 + 2 x 12 + 63 = 577 um. Down, it holds two slices and the spine, which
-is 2 x 118 + 50 = 286 um. The remaining 13 um and 10 um are margin at the
-edges for the port registers. The top's own cells take little of the spine,
-whose height is set by routing.
+The plan put the die at about 590 x 296 um (174,640 um2, ratio 1.99). Across,
+it held two slices, two channels of 12 um and the dispatch strip, which is
+2 x 245 + 2 x 12 + 63 = 577 um. Down, it held two slices and the spine, which
+is 2 x 118 + 50 = 286 um, with the remaining 13 um and 10 um as margin at the
+edges for the port registers.
+
+.. list-table:: Measured outlines after routing
+   :header-rows: 1
+
+   * - Level
+     - Cells and taps at the floorplan
+     - Rows
+     - Utilization
+     - Macro area
+     - Outline
+     - Left for halos, channels and margins
+     - Run
+   * - ``level_slice``
+     - 7,061 um2
+     - 11,168 um2
+     - 63.22 %
+     - 11,236 um2
+     - 247.10 x 118.80 = 29,356 um2
+     - 6,952 um2 (24 %)
+     - ``slice-r4``
+   * - ``dispatch_reorder``
+     - 5,339 um2
+     - 8,617 um2
+     - 61.96 %
+     - 5,822 um2
+     - 74.41 x 250.02 = 18,604 um2
+     - 4,165 um2 (22 %)
+     - ``dispatch-r4``
+   * - ``crop_engine``
+     - 4,524 um2 in the spine, 197 um2 in the pocket
+     - 29,199 um2 and 2,154 um2
+     - 15.5 % and 9.1 %
+     -
+     - 592.43 x 296.19 = 175,473 um2
+     -
+     - ``top-r7``
+
+The slice has two thirds of its estimated cells, yet its outline is 1.5 %
+larger than the estimate. Its cells take 0.169 um2 each after the scan swap,
+not 0.154 um2, and the halos, the 10 um pin channels, the 2 um gaps between
+the macros of a column and the gaps between bank blocks take 24 % of the
+outline, where the plan left 9 %. The dispatch strip is 74.41 um wide, not
+63 um. At 63 um the logic column beside its reorder groups would be too narrow
+for taps and its rows would be lost, so the strip is held at 250 um tall and
+its width follows from the utilization.
+
+The die is 592.43 x 296.19 um, 175,473 um2 with a ratio of 2.000 (run
+``top-r7``). Across, it holds 2 x 247.10 + 2 x 11.90 + 74.41 = 592.43 um, with
+no margin left at the east and west edges. Down, it holds a 1.08 um band under
+the south slices, two slices and the spine:
+1.08 + 2 x 118.80 + 57.51 = 296.19 um. The port registers sit in the spine and
+in the north-east pocket beside their pins, and the top's own cells take
+little of the spine, whose height is set by the outline.
 
 Routing
 ~~~~~~~
@@ -430,8 +547,18 @@ partition.
 
 M2, M4 and M6 draw about 64 horizontal tracks per micron (pitches of 36, 48
 and 64 nm), of which about half, 32 per micron, are usable. The busiest
-cross-section needs 1,100 / 32 = 34 um, and we make the spine about 50 um high,
-which leaves about 30% of its tracks spare.
+cross-section needs 1,100 / 32 = 34 um, and the plan made the spine about
+50 um high, which leaves about 30% of its tracks spare.
+
+The built spine is 57.51 um high, because the 2:1 die that the partitions'
+widths set leaves that much between the slice rows. Its rows are 56.43 um
+high. The global route of the placed top (run ``top-r7``) carries 1,118
+routes across the busiest cross-section, 485 um from the west edge: 304 of
+1,463 drawn tracks on M2, 477 of 1,176 on M4 and 337 of 882 on M6, 32 % of
+them. The channel west of ``u_dispatch`` carries 292 vertical routes on 703
+tracks below the spine and 144 above it. The channels between partitions are
+11.90 um wide. Global routing ends with no overflow and detailed routing with
+no rule marker.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -451,6 +578,8 @@ Power and IR drop
      - about 600 mW
 
 Every macro counts as active at that power on top of its Liberty power. The
+power and the static drop have not been measured yet: no level has a recorded
+sign-off run with the workload's activity, so the table stays an estimate. The
 static drop of 3% on each rail is shared between the levels, because their
 drops add. Each partition may drop 1.5% from its M6 pins, and the top grid
 1.5% from its M9 straps. Inside a partition the grid has M1 and M2
@@ -470,21 +599,24 @@ edge.
     north             revised result pins: north edge, east half, above the pocket
    +-------------------------+--+-------------------------+--+-----------+
    | u_slice0  level 0  MX   |  | u_slice1  level 1  MX   |  | NE pocket |  result
-   | [bank][bank][bank][bank]|  | [bank][bank][bank][bank]|  |  63 x 30  |  pins,
+   | [bank][bank][bank][bank]|  | [bank][bank][bank][bank]|  |  74 x 30  |  pins,
    |                         |  |                         |  +-----------+  first
    |    ports, clock pin     |  |    ports, clock pin     |  | ROB 0, 1  |  revision
    +-------------------------+  +-------------------------+  |           |
-   desc, fill ->     spine: top logic, clk trunk, about 50 um  | spine pins|
+   desc, fill ->     spine: top logic, clk trunk, 57.5 um high | spine pins|
    +-------------------------+  +-------------------------+  |           |
    |    ports, clock pin     |  |    ports, clock pin     |  | ROB 2, 3  |
    |                         |  |                         |  |           |
    | [bank][bank][bank][bank]|  | [bank][bank][bank][bank]|  | u_dispatch|
-   | u_slice2  level 2  R0   |  | u_slice3  level 3  R0   |  |  63 x 250 |
+   | u_slice2  level 2  R0   |  | u_slice3  level 3  R0   |  |  74 x 250 |
    +-------------------------+--+-------------------------+--+-----------+
     south                  AXI4-Lite, lite_clk, scan
 
-Slices are 245 x 118 um and the two channels between the columns are 12 um
-wide.
+The plan estimated the slices at 245 x 118 um, the dispatch strip at
+63 x 250 um and the spine at about 50 um. As built, the slices are
+247.10 x 118.80 um (run ``slice-r4``), the dispatch strip is 74.41 x 250.02 um
+(run ``dispatch-r4``), the spine is 57.51 um high and every channel between
+partitions is 11.90 um wide (run ``top-r7``).
 
 - The spine runs east-west between the slice rows from the west ports to the
   dispatch partition. It is the top logic's own placement region, not a plain
@@ -495,18 +627,24 @@ wide.
 - All 139 signal pins of a ``fakeram_256x64`` lie on one 42 um side. Inside a
   slice each parity bank (both tiles) is therefore a 2 x 2 block of two columns
   of two macros, MY and R0, whose pins face each other across a pin channel of
-  about 10 um. A block is 2 x 16.72 + 10 = 43.4 um wide and 2 x 42 = 84 um
-  high. The four blocks stand along the outer edge and take about 175 of the
-  245 um. The swap and the interpolator sit in the 34 um band between the
-  blocks and the spine edge and in the gaps between blocks.
-- The dispatch strip lies below a top-logic pocket of about 63 x 30 um at the
-  north-east corner. Its reorder macros form two 2 x 2 groups of the same
-  shape, levels 0 and 1 north of the spine's height and levels 2 and 3 south of
-  it. In the 250 um strip the groups leave 250 - 2 x 84 = 82 um in the middle
-  of its west edge for the spine's pins, about 1,100 of them. Every other track
-  of M4 and M6 over that length gives about 1,490 pin sites. The south group's
-  read data takes one more pipeline stage north to the stream output, and the
-  skid buffer counts it.
+  about 10 um. The plan's block was 2 x 16.72 + 10 = 43.4 um wide and
+  2 x 42 = 84 um high. As built, the two macros of a column stand 2 um apart
+  with their bases on the 2.16 um row grid, because abutted macros left the
+  upper one's lowest pin without a legal way in, so a block is 43.45 um wide
+  and 87.36 um high. The four blocks stand along the outer edge with 23 um of
+  rows between them and take 242.8 of the 247.1 um. The swap and the
+  interpolator sit in the 29.3 um band between the blocks and the spine edge
+  and in the gaps between blocks.
+- The dispatch strip lies below a top-logic pocket at the north-east corner,
+  planned at about 63 x 30 um and built at 74.42 x 30.04 um. Its reorder
+  macros form two 2 x 2 groups of the same shape, levels 0 and 1 north of the
+  spine's height and levels 2 and 3 south of it. The plan left
+  250 - 2 x 84 = 82 um in the middle of its west edge for the spine's pins,
+  about 1,100 of them. As built, both groups and the three queue macros stand
+  against the east edge, so no macro lies on the west edge, and its 1,120 pins
+  spread over the middle 110 um (70 to 180 um from the south end). The south
+  group's read data takes one more pipeline stage north to the stream output,
+  and the skid buffer counts it.
 - Macros are placed in R0 or MY, so their pins face the logic on M4. No macro
   is rotated.
 - ``clk`` and ``rst_n`` enter at the centre of the spine on the west edge, and
@@ -597,14 +735,17 @@ the north edge, above the north-east pocket, with an input and output delay of
 - The clock tree is frozen. No clock cell is added, moved or resized, and any
   moved port flop stays on its leaf.
 - The slices are untouched.
-- At most 2% of the top and dispatch instances, about 1,200 of 60,000, are
-  added or moved, shown by a count of changed cells and a comparison of the
-  clock cells.
+- At most 2% of the top and dispatch instances are added or moved, shown by a
+  count of changed cells and a comparison of the clock cells. The plan put
+  this at about 1,200 of 60,000. After routing the two levels hold 70,956
+  cells (37,226 in run ``top-r7`` and 33,730 in run ``dispatch-r4``), so the
+  bound is about 1,419.
 
 Both revisions are designed in from the first floorplan. The port registers in
 the pocket reach both the east-edge pins and the north edge above the pocket,
 and the first revision is already closed against 357 ps and 393 ps, so the ECO
-moves pins, reroutes and adds a few buffers.
+moves pins, reroutes and adds a few buffers. The revised floorplan has not been
+built yet.
 
 Protocol models
 ---------------
