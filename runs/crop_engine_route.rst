@@ -263,3 +263,49 @@ crossings and the levels check were not run, and no flat timing across the
 partitions' netlists. The partitions' GDS files were not streamed again for
 this run. The changes to ``flow/stream.py`` leave a partition's stream as it
 was, since its LEF paths are whole already and it holds no block.
+
+Hold on the south inputs (``top-r8``)
+-------------------------------------
+
+A rebuild from a clean tree, after the dispatch partition's stream output got
+the reset of its last flag, routed with -1.02 ps of hold at the fast corner
+from ``scan_in[1]`` into ``u_broadcast.u_east``. Global routing had left the
+path at +10.0 ps. We compared every hold end between the estimates on global
+routes and extraction. Register paths near the margin moved by a few ps, and
+the inputs whose registers stand at their pins (descriptor, fill and result
+ports) lost at most 6 ps. The register and scan inputs enter on the south
+edge and run far to their registers, and they lost up to 19.4 ps: the wire
+from the pin to the input buffer was estimated at 24 ps and extracted at 12 ps.
+The clock's moves between the stages cancel on these paths.
+
+The repair stages now see the south inputs 20 ps earlier than the constraints
+say, which gives them 30 ps of hold margin on the estimates, and the other
+paths keep 10 ps. A first try with the extra margin on every input put five
+hold buffers on a fill input and left its setup at -0.23 ps, so the margin
+stays on the south inputs, whose setup budgets are wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slow
+     - fast
+   * - setup, functional
+     - 0.00 ps (lockup latches, borrowing), 5.7 ps at a flop
+     - 154.7 ps
+   * - hold, functional
+     - 35.4 ps
+     - 10.1 ps
+   * - hold, shift
+     - 35.4 ps
+     - 10.1 ps
+   * - hold of the input ports
+     - 54.8 ps
+     - 10.7 ps
+
+Routing ended with no overflow and no design rule marker. Flat timing with the
+partitions' routed netlists passes in both modes, and it now judges register
+paths alone, inside each level and across the partitions' pins. Port paths are
+listed beside them but not judged there, since the flat design's mean clock
+arrival takes in the partitions' registers. Sign-off was not run on this
+layout.

@@ -48,3 +48,6 @@ top-r7,crop_engine,cts,1.6,0,8.4,,,,b76434c
 top-r7,crop_engine,groute,3.0,0,10.6,0,,,b76434c
 top-r7,crop_engine,route,5.1,0,4.1,0,0,5797,b76434c
 top-r7-signoff,crop_engine,signoff,10.8,0,4.9,,0,5797,b76434c
+top-r8,crop_engine,cts,0.0,0,9.9,,,,697734c
+top-r8,crop_engine,groute,0.0,0,11.0,0,,,697734c
+top-r8,crop_engine,route,0.0,0,10.1,0,0,,697734c

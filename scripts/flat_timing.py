@@ -10,6 +10,7 @@ CORNERS = ("SS", "FF")
 TOP = "crop_engine"
 LEVELS = ("level_slice", "dispatch_reorder", TOP)
 CHECKS = ("setup", "hold")
+PORT_GROUPS = ("inputs", "outputs")
 TOTAL_LINES = {
     "setup": re.compile(r"^worst slack max (\S+)$", re.M),
     "setup_tns": re.compile(r"^tns max (\S+)$", re.M),
@@ -132,19 +133,33 @@ def report_corner(build, mode, corner, lines):
     for line in flat.inputs:
         lines.append(f"  read {line}")
     lines.append(f"  flat setup WNS {flat.totals['setup']:.2f} TNS {flat.totals['setup_tns']:.2f}, "
-                 f"hold WNS {flat.totals['hold']:.2f} TNS {flat.totals['hold_tns']:.2f} ps")
-    for check in CHECKS:
-        if flat.totals[check] < 0:
-            faults.append(f"{mode} {corner}: flat {check} WNS {flat.totals[check]:.2f} ps")
+                 f"hold WNS {flat.totals['hold']:.2f} TNS {flat.totals['hold_tns']:.2f} ps, port paths included")
     if flat.totals["loaded"]:
         faults.append(f"{mode} {corner}: {flat.totals['loaded']:.0f} loaded drivers have no parasitics")
 
+    # Register paths inside each level and across partition pins are judged. Port
+    # paths count from the flat design's mean register arrival, which is not the
+    # top's, so they are listed for information only.
+    register_groups = {check: [name for name in flat.groups[check] if name not in PORT_GROUPS] for check in CHECKS}
+    for check in CHECKS:
+        worst = flat.worst(check, register_groups[check])
+        if worst is None:
+            faults.append(f"{mode} {corner}: no register {check} path was timed")
+        elif worst < 0:
+            faults.append(f"{mode} {corner}: flat register {check} WNS {worst:.2f} ps")
+        lines.append(f"  flat register paths {check} WNS {figure(worst).strip()} ps")
+
     lines.append(f"  {'scope':<12} {'setup flat':>10} {'alone':>8} {'hold flat':>10} {'alone':>8}")
-    top_groups = [name for check in CHECKS for name in flat.groups[check] if name not in instances and name != "cross"]
+    top_groups = [name for check in CHECKS for name in flat.groups[check]
+                  if name not in instances and name != "cross" and name not in PORT_GROUPS]
     rows = [(instance, [instance], master, ["internal"]) for instance, master in sorted(instances.items())]
     rows.append(("top's own", top_groups, TOP, top_groups))
     rows.append(("cross", ["cross"], TOP, ["cross"]))
+    rows.append(("inputs", ["inputs"], TOP, ["inputs"]))
+    rows.append(("outputs", ["outputs"], TOP, ["outputs"]))
     for label, flat_groups, level, alone_groups in rows:
+        if label == "inputs":
+            lines.append("  port paths, for information (sign-off and the port budget check judge them on the top alone):")
         cells = []
         for check in CHECKS:
             worst = flat.worst(check, flat_groups)

@@ -2,11 +2,17 @@
 # Behind the clock tree the scan enable is freed for hold repair, but the scan
 # gates at the partition exits stay closed: the lockup latches ahead of them
 # open at the falling edge, so their paths are timed in the shift mode alone.
+#
+# The south edge's inputs get the extra hold margin of the settings. Each keeps
+# the clock and reference register that the constraints give it.
 rename read_constraints read_level_constraints
 proc read_constraints {} {
     read_level_constraints
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_case_analysis 0 [get_pins scan_gate_*/B]
+        set early [expr {-$::port_hold_margin}]
+        set_input_delay {*}$::core -min $early [get_ports scan_in*]
+        set_input_delay {*}$::lite -min $early $::register_inputs
     }
 }
 

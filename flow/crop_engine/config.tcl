@@ -130,3 +130,11 @@ set decap_cells [concat {*}[lmap size {10 6 4 2 1} {lmap vt {R L SL} {string cat
 # global routes to 5 ps.
 set hold_margin 10
 set setup_margin 5
+
+# The register and scan inputs enter on the south edge, far from the registers
+# that they feed. The estimates on global routes make their wires up to 20 ps
+# slower at the fast corner than extraction does, where the other inputs, whose
+# registers stand at their pins, and the register paths move by less than the
+# margin above. The repair stages therefore see those inputs this much earlier
+# than the constraints say.
+set port_hold_margin 20

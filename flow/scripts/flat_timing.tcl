@@ -109,9 +109,20 @@ set_propagated_clock [all_clocks]
 # PATH GROUPS
 # Flat paths are grouped by where they run: inside one partition copy (named
 # after the instance), across a partition's pins ("cross"), or in the top's own
-# logic (the clock groups). Alone, a partition's register paths form "internal"
-# and its port paths stay in the clock group, and the top's paths to and from
-# its partition views form "cross".
+# logic (the clock groups). Alone, a partition's register paths form "internal",
+# and the top's paths to and from its partition views form "cross".
+#
+# Paths from and to ports form "inputs" and "outputs" in every session, and
+# these groups are reported but not judged. A port's delay counts from the mean
+# register arrival of the design that is loaded, and the flat design's mean
+# takes in the partitions' registers, so only the top alone times the port
+# budgets as sign-off does. A group from pins outranks one from cells, through
+# pins or to pins, and the top's paths from a partition view to an output get
+# a group of their own rank.
+set input_ports [all_inputs -no_clocks]
+set output_ports [all_outputs]
+group_path -name inputs -from $input_ports
+group_path -name outputs -to $output_ports
 if {$design eq "flat"} {
     set boundary {}
     foreach partition $partitions {
@@ -122,6 +133,7 @@ if {$design eq "flat"} {
     }
     group_path -name cross -through $boundary
 } elseif {$design eq $top} {
+    group_path -name outputs -from $partitions -to $output_ports
     group_path -name cross -from $partitions
     group_path -name cross -to $partitions
 } else {
