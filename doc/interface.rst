@@ -373,8 +373,9 @@ boxes accepted before it can still bind to the old contents until the grant. A
 box that is still waiting unbound at the grant has lost the old tile.
 
 The request is granted when its buffer has no references and is not loading.
-A binding and a grant never meet on one buffer in one cycle: the binding is
-made and the grant waits for the new reference to be released. From the grant
+A binding and a grant never meet on one buffer in one cycle: the grant is made
+and the retrying box does not bind to the old contents, so it has lost the old
+tile. From the grant
 the buffer is loading with the new tag and origin; it becomes resident when the
 slice has written the last beat. A request that is not granted holds the fill
 port for every level (``STATUS[2]`` is set) until the buffer is neither loading

@@ -438,7 +438,375 @@ reference model for the tile that each box is allowed to bind.
 Testbench
 ---------
 
-The self-checking top-level testbench is described here when it is written.
+``tb/crop_engine_tb.sv`` is the self-checking testbench of ``crop_engine``. It
+was written from the interface specification and the architecture plan, not
+from the RTL. Both partitions are tested where they stand, so their sign-off
+runs the same bench with ``dut.u_slice0`` and ``dut.u_dispatch`` as the
+instance under test. ``make bench`` builds it with Verilator and runs its
+eleven runs with seed 1, and sign-off runs the same eleven from the designs'
+run lists. The macros and the clock gate use the simulation models in
+``tb/models``.
+
+Structure
+~~~~~~~~~
+
+A package holds the reference arithmetic (level assignment, scaling, sample
+points, the bilinear sum and rounding half to even), the queues of
+descriptors and tiles waiting for their ports, a transaction model of the tile
+directory, and the scoreboard. The module drives every input a quarter period
+after the rising edge and judges the outputs at the edge. Between transfers
+the data inputs carry random values.
+
+The directory model binds boxes by the rules of "Tile binding" and "Tile
+loading": tag and containment, resident before loading, buffer 0 before
+buffer 1, arrival order within a level, close bits, and a waiting fill request
+that keeps boxes accepted after its first beat off its buffer. It releases a
+reference when the box's packet leaves, which is later than the engine's last
+tile read, so it never expects a grant earlier than the engine can make it.
+
+The specification leaves some outcomes open: a box accepted within a few
+cycles of a ``TILE_CLOSE`` write, and a box older than a fill request that
+binds while the request waits for its grant. The bench never guesses these.
+A test names the tiles that such a box may take (a scripted box), and the
+scoreboard accepts the packet when all 49 beats equal the result for one of
+them. A packet that mixes the two fails. A box that is not scripted and falls
+into such a window, taken from 48 cycles before a close write's response to 8
+cycles after it, fails the run as a bench error.
+
+Software in the bench follows the close-bit protocol of the revised
+specification. It writes the bit, waits 8 ``lite_clk`` cycles after the
+write response, reads ``BUFFER_STATE`` until the count is zero, and reads it
+once more to see that it stays zero. It then sends the tile, reads ``STATUS``
+and ``BUFFER_STATE`` while the tile loads, and clears the bit only after the
+tile's last beat has been accepted.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+- Every result beat against the reference: data, ``res_tlast`` and the
+  sequence number, tag, first and error bits of ``res_tuser``, with packets in
+  arrival order. A beat with no packet outstanding fails.
+- A beat offered while ``res_tready`` is low stays on the port unchanged.
+- With ``res_tready`` high over the whole previous packet, the next packet
+  follows with no idle cycle whenever the bench can show that it was complete.
+  The bound counts 196 cycles a box, the five slots of each level and the
+  cycles in which its bank streams a packet.
+- On an idle engine the first beat of a legal box leaves within 236 cycles of
+  its descriptor and that of an illegal box within 40.
+- ``desc_ready``, ``fill_ready`` and ``res_tvalid`` are low from the edge at
+  which the synchronized ``rst_n`` takes effect until it ends, and the
+  AXI4-Lite ready and valid outputs likewise during ``lite_rst_n``. A transfer
+  at that edge is discarded with the rest of the core's state.
+- A fill whose request must wait for references takes at most 32 beats before
+  ``fill_ready`` falls.
+- At the end of each part the counters, ``BUFFER_STATE``, ``BUFFER_ORIGIN`` and
+  ``STATUS`` equal the model, and no packet is outstanding.
+
+A run passes when its last line is ``BENCH PASS``. A watchdog ends it after
+60,000 cycles (120,000 for ``fill_during_crop`` and 80,000 for
+``registers``), and the run stops at its twelfth error. For debugging,
+``+trace_packets`` prints each packet and ``+trace_stream`` each cycle of the
+result stream.
+
+Runs
+~~~~
+
+Cycles and times are from ``make bench`` on the RTL with seed 1, on a shared
+machine. The review rows are those of "Design review".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 10 10 10
+
+   * - Run
+     - Stimulus and what it checks
+     - Review rows
+     - Cycles
+     - Time (s)
+   * - ``workload``
+     - One tile per level. One box per level on an idle engine for the
+       latency, then 120 boxes with the levels in rotation. Prints
+       ``first_result_latency`` and ``cycles_per_box``.
+     - 4
+     - 9,517
+     - 0.6
+   * - ``random``
+     - Random level shifts and thresholds, six tiles at random origins up to
+       the top of the coordinate range, 100 random boxes with random gaps.
+     - 3
+     - 11,283
+     - 0.6
+   * - ``backpressure``
+     - Random ``res_tready`` at 20 to 90 %, a consumer that raises ready only
+       after it sees ``res_tvalid``, the ready pattern below, and a stop of
+       700 cycles.
+     - 13
+     - 10,181
+     - 0.5
+   * - ``fill_during_crop``
+     - Two tiles of one image, a fill held by five queued boxes, a fill racing
+       an issued box, a box and a first beat in one cycle, a missing tile
+       behind two resident ones, the close-bit protocol on level 2, binding
+       priority, and the model-checking cases below.
+     - 2, 3, 10, 12, 14, 15
+     - 49,541
+     - 2.3
+   * - ``core_reset``
+     - ``rst_n`` alone at beat 300 of a tile with crops running, and in the
+       middle of a packet, each followed by a tile and a box offered in the
+       first cycle after it. The held fill and its reset, and one-cycle
+       ``rst_n`` pulses.
+     - 5, 10, 15, 16
+     - 19,741
+     - 0.9
+   * - ``lite_reset``
+     - ``lite_rst_n`` alone in mid-traffic, with a read and a write offered
+       during it and taken in the first cycles after it. The core keeps
+       running and uses the default threshold afterwards.
+     -
+     - 4,813
+     - 0.3
+   * - ``registers``
+     - Reset values, unmapped addresses, byte strobes, read-only registers,
+       counters for boxes on both phases of ``lite_clk``, buffer state during
+       a fill, settings reaching the level assigner, dropped beats, framing
+       errors, and the close-write sweep below.
+     - 6, 10
+     - 18,163
+     - 0.9
+   * - ``illegal``
+     - Every kind of illegal box mixed with legal ones, error packets behind
+       a waiting box, and boxes on both sides of each threshold with odd and
+       even sides.
+     - 3
+     - 12,517
+     - 0.6
+   * - ``pool``
+     - 26 level-0 boxes without a tile and 6 illegal boxes hold 32 credits
+       while 8 boxes of other levels pass, then waiting boxes of all four
+       levels interleaved in the pool.
+     - 1
+     - 18,485
+     - 0.9
+   * - ``fill_rate``
+     - Eight tiles back to back into free buffers, twice, with each level's
+       buffer 0 first and then its buffer 1 first. A box bound to each tile
+       while it loads, and state reads between the two tiles of a level.
+     - 9, 14
+     - 9,875
+     - 0.5
+   * - ``golden``
+     - The golden vectors of the reference model, beat for beat.
+     -
+     - 4,697
+     - 0.3
+
+All eleven runs pass and take 8.4 s together. Sign-off's bench check passes at
+all three levels, with ``rtl_simulation_s`` from 13.2 to 14.8 s in its own
+build while another sign-off shared the machine, under the 40 s allowed.
+``workload`` gives ``cycles_per_box`` = 49.00 and ``first_result_latency`` =
+228 cycles.
+
+Cases from the model checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Case (check)
+     - Run
+     - Result on the RTL
+   * - Binding order (``directory_old_rule``)
+     - ``fill_during_crop``
+     - With the younger box waiting, ``BUFFER_STATE[0]`` shows no reference,
+       the first read after the close write shows zero, and the second tile
+       loads with no stalled cycle and ``STATUS[2]`` clear. The three packets
+       leave in arrival order, the younger box on the second tile.
+   * - Held fill stops every level (``directory_no_close``)
+     - ``core_reset``
+     - ``STATUS[2]`` is set, ``fill_ready`` falls after 16 beats, no packet
+       leaves in 2,500 cycles and the level-1 tile never starts. After
+       ``rst_n`` every buffer is empty and the counters read zero. The same
+       traffic under the protocol, with the level-1 tile sent while buffer 0
+       holds a reference, completes bit exact with ``STATUS[2]`` clear at
+       every read and no stalled cycle.
+   * - Replacing a resident tile (``directory_as_written``,
+       ``directory_clear_on_state``)
+     - ``fill_during_crop``
+     - Eight boxes are taken from 22 cycles before the close write's response
+       to 1 cycle before it. Those taken 7 or more cycles before it got the
+       old tile and the later ones the new tile. Boxes taken after the
+       response and after the first beat got the new tile. The fill was not
+       held, and the buffer showed no reference while it loaded.
+   * - Binding and grant in one cycle (``dispatch_pipeline_no_bind_priority``)
+     - ``fill_during_crop``
+     - The first beat is placed from 8 cycles before to 8 cycles after the
+       clear's write response, exactly, with two waiting boxes and a third one
+       taken around the clear. For first beats 6 or more cycles before the
+       response all three boxes took the new tile. From 5 cycles before on
+       they took the old tile and the fill was held until their reads. No
+       packet mixed the tiles and none was lost.
+   * - State read right after a close write (``dispatch_pipeline_early_sample``)
+     - ``registers``
+     - Four boxes one per cycle, the last taken from 10 cycles before to 10
+       cycles after the close write's response. Boxes taken 6 or more cycles
+       before the response got the old tile, later ones the new tile. Reads
+       start at the response, but software trusts a count only from 8
+       ``lite_clk`` cycles after it, as the revised interface specification
+       requires. Six early reads showed zero, none of them while a box held
+       the old tile. ``STATUS[2]`` stayed 0 and no fill stalled.
+   * - Stream back-pressure (``reorder_short_skid``)
+     - ``backpressure``
+     - Over 20 packets ``res_tready`` falls before every beat position for 1,
+       2, 3 and 4 cycles, and before each of 20 error packets sent back to
+       back, 212 drops in all. Every fifth packet has no drop, so the start of
+       the packet after it is judged. No beat was lost, repeated, reordered or
+       changed while stalled.
+   * - Waiting software (``directory_waiting_software``)
+     - ``core_reset``
+     - The protocol part of the held-fill case: software loads the level-1
+       tile while it waits for buffer 0's reference, and the reference then
+       clears.
+
+Two more parts of ``fill_during_crop`` follow the rule that model checking
+added to "Tile loading". On each of levels 1 to 3 a box taken after a tile's
+first beat, while boxes of the level below wait for their own tile, never
+takes the buffer's old tile. A box that waits behind a closed buffer's box and
+is older than a fill request held by references takes the old tile once the
+bit is cleared, and the fill waits for it.
+
+The case "Stream back-pressure" expects no idle cycle between packets with
+``res_tready`` high. After a fall of ``res_tready`` the stream shows about one
+idle cycle for each stalled cycle while the port's registered ready and the
+skid buffer recover, so we judge the gap only after a packet with
+``res_tready`` high throughout. The interface states no bound on the stream
+after a stall.
+
+Coverage
+~~~~~~~~
+
+``signoff run signoff/LEVEL.toml --only coverage`` with the eleven runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Run time (s)
+   * - ``crop_engine``
+     - 100 % (994 of 994)
+     - 100 % (399 of 399)
+     - 69
+   * - ``level_slice``
+     - 100 % (274 of 274)
+     - 100 % (82 of 82)
+     - 68
+   * - ``dispatch_reorder``
+     - 100 % (447 of 447)
+     - 100 % (191 of 191)
+     - 67
+
+No code is excluded. The only branch missed before was a ``LEVEL_SHIFT`` write
+without byte 0, which ``registers`` now makes.
+
+Mutants
+~~~~~~~
+
+``signoff run signoff/LEVEL.toml --only mutants`` with the eleven runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All (of 30, 26 needed)
+     - Control (of 20, 14 needed)
+     - Run time (s)
+   * - ``crop_engine``
+     - 28
+     - 20
+     - 337
+   * - ``level_slice``
+     - 28
+     - 18
+     - 159
+   * - ``dispatch_reorder``
+     - 30
+     - 20
+     - 105
+
+The run times were measured while another sign-off shared the machine. At the
+top, 28 drawn mutants change only a RAM's idle pins or a clock gate's test
+pin and are set aside and drawn again, and each of them first runs the whole
+bench, which is most of that level's time. Before these cases were added,
+the top caught 26 of 30 in 442 s.
+
+Mutants that survived the first runs led to these parts of the bench:
+
+- Areas on both sides of each threshold with odd sides, for a bit of the area
+  multiplier.
+- Waiting heads of four levels interleaved in the pool, for the bound flags of
+  queue entries.
+- The two passes of ``fill_rate`` with state reads and boxes bound to loading
+  tiles, for the choice of the buffer whose fill completes.
+- The older waiting box that binds while a fill is held, and the box after a
+  first beat on levels 1 to 3, for the count of older boxes that a fill
+  request keeps.
+- A third box in the bind-against-grant sweep, for the load of a new box into
+  the retry register.
+- The one-cycle resets, for the slice's command register reset and its
+  interpolator flags.
+
+The survivors and why no test within the specification catches them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Level
+     - Mutant
+     - Why no test catches it
+   * - ``crop_engine``
+     - Bit 8 of the box tag inverted in the tag compare of a new box against
+       buffer 5 (``dispatch_tile_match``)
+     - The new box fails to bind at assignment and binds one cycle later as
+       the oldest unbound box of its level, to the same buffer. It loses the
+       queue bypass and a few cycles, which no bound of the specification
+       catches.
+   * - ``crop_engine``
+     - ``request_buffer`` bit stuck at 1 in the request compare that blocks new
+       bindings to buffer 3 (``dispatch_tile_directory``)
+     - While a request for buffer 2 waits, a new level-1 box for buffer 3 is
+       held back at assignment and binds through the retry path. Its level's
+       earlier boxes hold the slice and the slots that it needs anyway, so
+       no port shows the delay.
+   * - ``level_slice``
+     - Reset value of the fill beat count with bit 7 set
+       (``slice_fill_control``)
+     - The count is used only from the second beat of a tile, and after a
+       reset the top passes no beat to a slice before a first beat.
+   * - ``level_slice``
+     - ``!read_here`` stuck at 1, and ``read_here`` stuck at 0, in the write
+       enable of one bank of tile 1 (``slice_tile_banks``)
+     - They matter only when a tile is read and written in the same cycle,
+       which the tile directory never allows.
+   * - ``level_slice``
+     - Lost reset of ``row_odd`` in the sample generator
+     - ``row_odd`` is loaded at the start of every box and read only while a
+       box runs, and a reset stops the running box.
+
+Open points
+~~~~~~~~~~~
+
+- The slice's latency assertion (``level_slice.sv``, a box on an idle slice
+  reaches its first macro read five cycles after it arrives) fails when a
+  one-cycle ``rst_n`` pulse takes effect one to four cycles after a box
+  command reaches the slice, because the reset discards the box. The ports
+  behave as specified there, and the run passes with assertions off. The
+  pulses of ``core_reset`` that act 9 to 12 cycles after the box is taken
+  therefore run only with ``+short_reset_all`` (``make bench-core_reset
+  BENCH_ARGS=+short_reset_all``) until the assertion allows for a reset.
 
 Scan and reset simulations
 --------------------------

@@ -249,8 +249,9 @@ module level_slice
   );
 
   // CHECKS
-  // A box on an idle slice reaches its first macro read five cycles after it arrives
+  // A box on an idle slice reaches its first macro read five cycles after it arrives, unless a reset came between
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-    $past(rst_n && box_valid && !generator_active && room, 5) |-> read_enabled);
+    $past(rst_n && box_valid && !generator_active && room, 5) && $past(rst_n, 4) && $past(rst_n, 3)
+      && $past(rst_n, 2) && $past(rst_n, 1) |-> read_enabled);
 
 endmodule
