@@ -29,7 +29,7 @@ step lock          signoff lock
 step model_tests   python3 -m pytest -q tests
 for level in level_slice dispatch_reorder crop_engine; do
   step "signoff_function_$level" \
-    signoff run "signoff/$level.toml" --only lock,design,bench${CI_MUTANTS:+,mutants} --out "build/signoff_ci_$level"
+    signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "build/signoff_ci_$level"
 done
 
 # FLOW AT FULL SIZE
