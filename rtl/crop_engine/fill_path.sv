@@ -18,7 +18,7 @@ module fill_path
   output logic [FILL_USER_BITS-1:0] request_user,
   output logic [FILL_USER_BITS-1:1] tile_user,      // the last tile requested, without its first flag
   input  logic                      fill_grant,
-  output logic                      grant,          // spine copy of fill_grant
+  output logic                      grant,          // west-end copy of fill_grant
 
   // BEATS TOWARDS THE BROADCAST
   output logic                      beat_valid,
@@ -75,6 +75,7 @@ module fill_path
   logic                      head_valid;
   logic                      head_first;
   logic                      grant_token;
+  logic                      grant_spine;    // beside the dispatch partition
   logic                      grant_available;
   logic                      pop;
 
@@ -159,6 +160,8 @@ module fill_path
 
   // GRANT HANDSHAKE
   // A tile's first beat leaves only with a grant; the rest of the tile follows at one beat a cycle.
+  // The grant crosses the die in two register stages: one stage left a 500 um path into fill_ready
+  // 9 ps short at sign-off, and the FIFO covers the extra cycle of the round trip.
   assign grant_available = grant_token | grant;
   assign pop = head_valid & (!head_first | grant_available);
   assign count_next = count + COUNT_BITS'(beat_keep) - COUNT_BITS'(pop);
@@ -169,6 +172,7 @@ module fill_path
       read_pointer <= '0;
       count <= '0;
       fill_ready <= 1'b0;
+      grant_spine <= 1'b0;
       grant <= 1'b0;
       grant_token <= 1'b0;
     end else begin
@@ -180,7 +184,8 @@ module fill_path
       end
       count <= count_next;
       fill_ready <= (count_next <= COUNT_BITS'(READY_LIMIT));
-      grant <= fill_grant;
+      grant_spine <= fill_grant;
+      grant <= grant_spine;
       grant_token <= grant_available & !(pop & head_first);
     end
   end
@@ -204,7 +209,7 @@ module fill_path
     .q       ({beat_first, beat_level, beat_buffer, beat_data})
   );
 
-  assign busy = port_valid | head_valid | beat_valid;
+  assign busy = port_valid | head_valid | beat_valid | grant_spine;
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(beat_keep & count == COUNT_BITS'(DEPTH)));
