@@ -44,12 +44,14 @@ model = ["tb/models/fakeram_32x46.v"]
 name = "level_slice"
 lef = "build/crop_engine/partitions/level_slice.lef"
 gds = "build/level_slice/final.gds"
+report = "build/signoff_level_slice/report.json"
 lib = { slow = "build/crop_engine/partitions/level_slice_slow.lib", typical = "build/crop_engine/partitions/level_slice_typical.lib", fast = "build/crop_engine/partitions/level_slice_fast.lib" }
 
 [[macro]]
 name = "dispatch_reorder"
 lef = "build/crop_engine/partitions/dispatch_reorder.lef"
 gds = "build/dispatch_reorder/final.gds"
+report = "build/signoff_dispatch_reorder/report.json"
 lib = { slow = "build/crop_engine/partitions/dispatch_reorder_slow.lib", typical = "build/crop_engine/partitions/dispatch_reorder_typical.lib", fast = "build/crop_engine/partitions/dispatch_reorder_fast.lib" }
 
 [[inserted]]
@@ -63,12 +65,6 @@ scheme = "reset"
 from = ["rst_n", "lite_rst_n"]
 modes = ["func"]
 reason = "each raw reset pin enters a two-flop synchronizer on its own clock"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "lite_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops take scan data and the tester holds both reset pins high"
 
 [[allow]]
 what = "unread_input"
