@@ -51,3 +51,11 @@ top-r7-signoff,crop_engine,signoff,10.8,0,4.9,,0,5797,b76434c
 top-r8,crop_engine,cts,0.0,0,9.9,,,,697734c
 top-r8,crop_engine,groute,0.0,0,11.0,0,,,697734c
 top-r8,crop_engine,route,0.0,0,10.1,0,0,,697734c
+slice-s1,level_slice,signoff,15.6,0,6.8,,0,7918,c8eaeb0
+dispatch-s1,dispatch_reorder,signoff,40.3,0,6.7,,0,6046,c8eaeb0
+slice-r5,level_slice,route,11.2,0,5.8,0,0,7918,4de67ca
+dispatch-r5,dispatch_reorder,route,14.7,0,6.3,0,0,6138,4de67ca
+slice-s2,level_slice,signoff,15.6,0,6.8,,0,7918,4de67ca
+dispatch-s2,dispatch_reorder,signoff,20.4,0,6.6,,0,6138,4de67ca
+slice-s3,level_slice,signoff,15.6,0,6.8,,0,7918,4de67ca
+slice-s4,level_slice,signoff,15.6,0,6.8,,0,7918,4de67ca

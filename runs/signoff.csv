@@ -1,0 +1,29 @@
+name,figure,value
+dispatch_reorder,bench_cycles_per_box,49
+dispatch_reorder,bench_first_result_latency,228
+dispatch_reorder,cell_area_um2,6077.6
+dispatch_reorder,core_area_um2,17208.3
+dispatch_reorder,die_area_um2,18591
+dispatch_reorder,excepted_endpoints,0
+dispatch_reorder,exceptions,2
+dispatch_reorder,hold_slack_ns,0.006557
+dispatch_reorder,period_ns,0.714
+dispatch_reorder,power_mw,77.5314
+dispatch_reorder,setup_slack_ns,0.020421
+dispatch_reorder,synth_cells,26090
+dispatch_reorder,timed_endpoints,42028
+dispatch_reorder,wire_length_um,315632
+level_slice,bench_cycles_per_box,49
+level_slice,bench_first_result_latency,228
+level_slice,cell_area_um2,7842.32
+level_slice,core_area_um2,27793.9
+level_slice,die_area_um2,29356
+level_slice,excepted_endpoints,0
+level_slice,exceptions,2
+level_slice,hold_slack_ns,0.00679
+level_slice,period_ns,0.714
+level_slice,power_mw,137.536
+level_slice,setup_slack_ns,0.015596
+level_slice,synth_cells,41436
+level_slice,timed_endpoints,35954
+level_slice,wire_length_um,433773
