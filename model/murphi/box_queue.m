@@ -44,7 +44,7 @@ type
 var
   s: state_rec;
 
--- HELPERS
+-- FUNCTIONS
 
 function take(mask: take_mask_t; l: level_t): boolean;
 var rest: take_mask_t;

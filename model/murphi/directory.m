@@ -91,7 +91,7 @@ var
   slots: array [level_t] of slot_count_t;
   slice: array [level_t] of slice_rec;
 
--- HELPERS
+-- FUNCTIONS
 
 function live(b: box_t): boolean;
 begin

@@ -90,7 +90,7 @@ type
 var
   s: state_rec;
 
--- HELPERS
+-- FUNCTIONS
 
 function live(b: box_t): boolean;
 begin
