@@ -70,12 +70,14 @@ set top_routing_layer M7
 set m7_reservation {20 60}
 
 # POWER
-# An M7 strap pair stands in the free tracks after every second reserved group.
-# M8 and M9 cover the die. The via cut pitches keep V6 and V8 spacing legal.
-set m7_strap {width 0.288 spacing 0.256 groups 2}
-set m8_strap {width 1.6 spacing 1.6 pitch 21.6}
-set m9_strap {width 1.6 spacing 1.6 pitch 21.6}
-set m67_cut_pitch {0.34 0.08}
+# An M7 strap pair stands in the free tracks of every reserved group. At 0.544 um
+# the V6 arrays take square cuts, 28 to a crossing. M8 and M9 carry no signals
+# and cover the die in narrow pairs. The via cut pitches keep V6 and V8 spacing
+# legal.
+set m7_strap {width 0.544 spacing 0.072 groups 1}
+set m8_strap {width 0.95 spacing 0.5 pitch 2.9 offset 0.5}
+set m9_strap {width 0.95 spacing 0.5 pitch 2.9 offset 0.5}
+set m67_cut_pitch 0.078
 set m89_cut_pitch 0.114
 
 # SCAN

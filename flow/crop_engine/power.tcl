@@ -13,6 +13,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails and the M5 and M6 straps serve the top's rows and stop at the partitions,
 # whose outlines block M1 to M6. M7 straps stand between the reserved tracks, and
 # the M9 straps become the top's supply pins.
+# The sign-off drop analysis draws each partition's whole current from the middle
+# of its M6 pins. So every free group of M7 tracks holds a strap pair, and M8 and
+# M9 pairs repeat every few microns: the M6 run to the nearest M7 strap and the M7
+# run to the nearest M8 strap stay short.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
@@ -21,9 +25,9 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offs
 add_pdn_stripe -grid top -layer M7 -width [dict get $m7_strap width] -spacing [dict get $m7_strap spacing] \
     -pitch $plan_m7_pitch -offset $plan_m7_offset
 add_pdn_stripe -grid top -layer M8 -width [dict get $m8_strap width] -spacing [dict get $m8_strap spacing] \
-    -pitch [dict get $m8_strap pitch] -offset [dict get $m8_strap width]
+    -pitch [dict get $m8_strap pitch] -offset [dict get $m8_strap offset]
 add_pdn_stripe -grid top -layer M9 -width [dict get $m9_strap width] -spacing [dict get $m9_strap spacing] \
-    -pitch [dict get $m9_strap pitch] -offset [dict get $m9_strap width]
+    -pitch [dict get $m9_strap pitch] -offset [dict get $m9_strap offset]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
