@@ -309,3 +309,94 @@ paths alone, inside each level and across the partitions' pins. Port paths are
 listed beside them but not judged there, since the flat design's mean clock
 arrival takes in the partitions' registers. Sign-off was not run on this
 layout.
+
+Power grid and IR drop
+----------------------
+
+The first whole sign-off run of the routed top read a static drop of 9.65% on
+VDD (67.6 mV, inside ``u_slice1``) and 9.85% on VSS (68.9 mV, inside
+``u_slice3``), against the 1.5% that the top grid may take. Alone, the slices
+drop 0.81% and are fed over all their M6 pins. At the top, the analysis draws
+each partition's whole current at the middle of each of its M6 pins, which is
+8.9 mA a pin for a slice (196 mA over 22 pins) and 2.4 mA for the dispatch
+partition (111 mA over 46 pins). The drop then came from three places.
+
+- The middle of ``u_slice1`` and ``u_slice3`` (x = 382.56 um) fell in a group of
+  free M7 tracks without a strap, since the old pairs stood in every second
+  group. Each pin carried up to 8.0 mA over 3.6 um of 0.288 um M6 to the
+  nearest M7 strap, about 38 mV.
+- The M7 straps ran up to 10.8 um to an M8 strap (pitch 21.6 um), with up to
+  9.9 mA in a 0.288 um strap.
+- Each M6 to M7 crossing had four long V6 cuts, and the M8 straps carried up to
+  11.4 mA to M9 straps 21.6 um apart.
+
+No top signal used M7 over a partition (all 3,651 M7 wires lay in the spine and
+the channels, 16,458 um in all), so the grid now takes more of the free M7
+tracks and the whole of M8 and M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - before
+     - after
+   * - M7
+     - 0.288 um pair in every second free group (7.68 um)
+     - 0.544 um pair in every free group (3.84 um)
+   * - V6
+     - 4 cuts of 0.288 x 0.032 um a crossing
+     - 28 cuts of 0.032 um (cut pitch 0.078 um)
+   * - M8
+     - 1.6 um pair, pitch 21.6 um
+     - 0.95 um pair, pitch 2.9 um
+   * - M9
+     - 1.6 um pair, pitch 21.6 um (28 pins a net)
+     - 0.95 um pair, pitch 2.9 um (204 pins a net)
+
+The reservation keeps its 20 tracks in every 60, and no M7 supply wire lies on
+them.
+
+After the rebuild the routed top has no router marker. The worst functional
+setup end reads -2.38 ps (``res_tready`` into the clock gate of
+``u_stream.u_main``), with hold at +3.49 ps. Sign-off (``--only power,ir``,
+636.8 mW) reads the following drop for each partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - VDD before
+     - VSS before
+     - VDD after
+     - VSS after
+   * - ``u_slice0``
+     - 65.5 mV
+     - 50.3 mV
+     - 14.4 mV (2.05%)
+     - 13.2 mV (1.88%)
+   * - ``u_slice1``
+     - 67.6 mV (9.65%)
+     - 57.1 mV
+     - 5.3 mV (0.76%)
+     - 9.0 mV (1.29%)
+   * - ``u_slice2``
+     - 50.6 mV
+     - 64.0 mV
+     - 14.4 mV
+     - 13.1 mV
+   * - ``u_slice3``
+     - 53.7 mV
+     - 68.9 mV (9.85%)
+     - 5.3 mV
+     - 9.0 mV
+   * - ``u_dispatch``
+     - 19.2 mV
+     - 10.3 mV
+     - 2.1 mV (0.30%)
+     - 1.3 mV (0.19%)
+
+The middle of ``u_slice0`` and ``u_slice2`` (x = 123.55 um) lies in a reserved
+group of M7 tracks, so the nearest strap of each net stands 0.9 to 1.6 um away
+on M6, and that run alone costs about 10 mV. Those two slices stay above 1.5%
+until their middle moves into a free group, or until the grid over them takes a
+second pair in each free group.

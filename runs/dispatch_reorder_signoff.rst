@@ -8,7 +8,7 @@ project's root, with nothing else heavy on the machine beside it:
 
     signoff run signoff/dispatch_reorder.toml --out build/signoff_dispatch_reorder -j 8
 
-The last run added ``--record``, which wrote the partition's figures to
+The last two runs added ``--record``, which wrote the partition's figures to
 ``runs/signoff.csv``. The partition is tested where it stands, as
 ``u_dispatch`` in the top's testbench, and its power is that of ``u_dispatch``
 in the workload run. Each ``fakeram_256x64`` counts 3 mW and each
@@ -34,6 +34,11 @@ macros are estimates.
      - PASS
      - 19 min 22 s
      - 15.9 GB
+   * - ``dispatch-s3``
+     - the same, after a change to the top's RTL and testbench
+     - PASS
+     - 24 min 34 s
+     - 13.0 GB
 
 Peak memory is the largest sum of resident memory over the run's processes,
 sampled every 5 s. The timing checks of both modes (``exceptions``,
@@ -151,6 +156,13 @@ not from the grid. The flow's own extracted figure is +14.7 ps.
 
 The partition's rows in ``signoff/pending`` were removed, since nothing fails
 under them.
+
+The partition's testbench runs in the top's RTL, which changed again after the
+second run, as did the testbench. The top's check of its levels holds the
+partition's run to the RTL that the top reads, so we ran once more on the same
+layout (``dispatch-s3``). It gave the same figures and verdict, and its figures
+are the ones recorded. It took longer because another level's whole run shared
+the machine.
 
 Not checked
 -----------

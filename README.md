@@ -13,21 +13,23 @@ macros), 75 macros in all.
 
 ## Status
 
-Figures come from the runs named in the table, at commits up to `1112d76`;
+Figures come from the runs named in the table, at commits up to the one that adds run top-ir1;
 `runs/runs.csv` gives the commit of every run.
 
 - **Signed off:** `level_slice` (whole run slice-s4, SIGNOFF PASS) and
-  `dispatch_reorder` (whole run dispatch-s2, SIGNOFF PASS), both in the
+  `dispatch_reorder` (whole runs dispatch-s2 and dispatch-s3, SIGNOFF PASS), both in the
   `func` and `shift` modes at the SS, TT and FF corners.
 - **Not signed off:** the top `crop_engine`. Its whole run on the layout of
   commit `1a75a3a` passed placement, routing, grid, macros, clocks,
   electrical, bench, coverage, mutants and the timing audits, and left these
   open, each listed in `signoff/pending` with its figure and cause:
-  - static IR drop of 9.65% (VDD) and 9.85% (VSS) against 1.5%, because the
-    top grid's path from its M9 straps to the partitions' M6 pins is too thin;
+  - static IR drop against 1.5%: 9.65% in that run, 2.05% (VDD) after the
+    denser top grid of run top-ir1, worst at `u_slice0` and `u_slice2`, whose
+    M6 pin middle falls under a reserved M7 band;
   - setup at the slow corner, -9.3 ps on two endpoints (the fill grant to
-    `fill_ready` across the die), fixed in the RTL at `b4b2c73` and not yet
-    signed off again;
+    `fill_ready` across the die), fixed in the RTL at `b4b2c73`; the rebuilt
+    top (top-ir1) misses by 2.4 ps at the flow's own extraction on the
+    `res_tready` input path, and has not been signed off again;
   - 40 partition `scan_in` pins that the equivalence checks see wired through
     the inserted lockup latches and scan gates;
   - the reset crossing entry for shift mode, the DRC deck, the levels and
@@ -58,11 +60,11 @@ Figures come from the runs named in the table, at commits up to `1112d76`;
 | Channels between partitions | at most 12 um | 11.904 um | top-r8, `check_top_floorplan.py` |
 | M7 reservation | a third of the tracks | 3,097 of 9,257 tracks blocked | top-r8 |
 | Router violations | 0 | 0, 0, 0 | slice-r5, dispatch-r5, top-r8 |
-| Routed setup / hold (flow's extraction) | 0 ps or better | slice +11.2 / +5.8, dispatch +14.7 / +6.3, top 0.0 / +10.1 | slice-r5, dispatch-r5, top-r8 |
-| Sign-off setup / hold | 0 ps or better | slice +15.6 / +6.8, dispatch +20.4 / +6.6 ps | slice-s4, dispatch-s2 |
+| Routed setup / hold (flow's extraction) | 0 ps or better | slice +11.2 / +5.8, dispatch +14.7 / +6.3, top -2.4 / +3.5 (open) | slice-r5, dispatch-r5, top-ir1 |
+| Sign-off setup / hold | 0 ps or better | slice +15.6 / +6.8, dispatch +20.4 / +6.6, top -9.3 ps (open) | slice-s4, dispatch-s3, top-s1 |
 | Flat timing, register paths | 0 ps or better | setup 0.0 (lockup latches), hold +5.7 ps | `make flat-timing` on top-r8 |
-| Static IR drop | 1.5% per level, 3% together | slice 0.81%, dispatch 0.66%, top 9.65% (open) | slice-s4, dispatch-s2, top whole run at 1a75a3a |
-| Power at TT (estimate, typical SRAM model) | none | slice 137.5 mW, dispatch 77.5 mW | slice-s4, dispatch-s2 |
+| Static IR drop | 1.5% per level, 3% together | slice 0.81%, dispatch 0.66%, top 2.05% (open) | slice-s4, dispatch-s2, top-ir1 |
+| Power at TT (estimate, typical SRAM model) | none | slice 137.5 mW, dispatch 77.5 mW, whole block 636.8 mW | slice-s4, dispatch-s2, top-ir1 |
 | Equivalence, final netlist to RTL | proved | all three levels | `make equiv-final` |
 | Sign-off | SIGNOFF PASS | slice PASS, dispatch PASS, top open | see Status |
 
