@@ -8,7 +8,7 @@ with nothing else heavy on the machine beside it:
 
     signoff run signoff/level_slice.toml --out build/signoff_level_slice -j 8
 
-The last three runs added ``--record``, which wrote the slice's figures to
+The last four runs added ``--record``, which wrote the slice's figures to
 ``runs/signoff.csv``. The slice is tested where it stands, as ``u_slice0`` to
 ``u_slice3`` in the top's testbench, and its power is that of ``u_slice0`` in
 the workload run. Each ``fakeram_256x64`` counts 3 mW on top of its Liberty
@@ -43,6 +43,11 @@ and the paths through the macros are estimates.
      - PASS
      - 16 min 44 s
      - 16.2 GB
+   * - ``slice-s5``
+     - the same, after a change to the top's RTL
+     - PASS
+     - 16 min 37 s
+     - 15.6 GB
 
 Peak memory is the largest sum of resident memory over the run's processes,
 sampled every 5 s. It comes about two minutes in, while parasitics and timing
@@ -90,14 +95,21 @@ A later change of the RTL touched one assertion of ``level_slice.sv``. The
 synthesized netlist and the routed DEF came out byte for byte the same, but the
 GDS was streamed again, and the top's check of its levels asks for a passed
 run on the GDS that it reads. The fourth run judged that GDS with the same
-figures and the same verdict, and its figures are the ones recorded.
+figures and the same verdict.
+
+The slice's testbench runs in the top's RTL, and that check also holds the
+slice's run to the RTL that the top reads. The fill path of the top then
+changed, and the top's whole run found the fourth run out of date
+(``changed since: rtl/crop_engine/fill_path.sv``). The fifth run, on the same
+layout, gave the same figures and verdict, and its figures are the ones
+recorded.
 
 .. list-table:: Figures before and after
    :header-rows: 1
 
    * - Figure
      - ``slice-s1``
-     - ``slice-s3`` and ``slice-s4``
+     - ``slice-s3`` to ``slice-s5``
    * - Setup slack (slow corner)
      - +15.6 ps
      - +15.6 ps

@@ -16,7 +16,7 @@ macros), 75 macros in all.
 Figures come from the runs named in the table, at commits up to the one that adds run top-ir1;
 `runs/runs.csv` gives the commit of every run.
 
-- **Signed off:** `level_slice` (whole run slice-s4, SIGNOFF PASS) and
+- **Signed off:** `level_slice` (whole runs slice-s4 and slice-s5, SIGNOFF PASS) and
   `dispatch_reorder` (whole runs dispatch-s2 and dispatch-s3, SIGNOFF PASS), both in the
   `func` and `shift` modes at the SS, TT and FF corners.
 - **Not signed off:** the top `crop_engine`. Its whole run on the layout of
@@ -61,7 +61,7 @@ Figures come from the runs named in the table, at commits up to the one that add
 | M7 reservation | a third of the tracks | 3,097 of 9,257 tracks blocked | top-r8 |
 | Router violations | 0 | 0, 0, 0 | slice-r5, dispatch-r5, top-r8 |
 | Routed setup / hold (flow's extraction) | 0 ps or better | slice +11.2 / +5.8, dispatch +14.7 / +6.3, top -2.4 / +3.5 (open) | slice-r5, dispatch-r5, top-ir1 |
-| Sign-off setup / hold | 0 ps or better | slice +15.6 / +6.8, dispatch +20.4 / +6.6, top -9.3 ps (open) | slice-s4, dispatch-s3, top-s1 |
+| Sign-off setup / hold | 0 ps or better | slice +15.6 / +6.8, dispatch +20.4 / +6.6, top -9.3 ps (open) | slice-s5, dispatch-s3, top-s1 |
 | Flat timing, register paths | 0 ps or better | setup 0.0 (lockup latches), hold +5.7 ps | `make flat-timing` on top-r8 |
 | Static IR drop | 1.5% per level, 3% together | slice 0.81%, dispatch 0.66%, top 2.05% (open) | slice-s4, dispatch-s2, top-ir1 |
 | Power at TT (estimate, typical SRAM model) | none | slice 137.5 mW, dispatch 77.5 mW, whole block 636.8 mW | slice-s4, dispatch-s2, top-ir1 |
