@@ -90,13 +90,21 @@ module stream_port
     .q       (skid_slot)
   );
 
+  // The main entry's clock gate opens on a beat to load, whether or not the port stalls, so
+  // that res_tready reaches no clock gate enable: a stalled entry reloads its own value.
+  logic                 main_gate;
+  logic [SLOT_BITS-1:0] main_next;
+
+  assign main_gate = skid_valid | in_take;
+  assign main_next = !main_free ? {res_tuser, res_tdata} : skid_valid ? skid_slot : in_slot;
+
   gated_register #(
     .WIDTH (SLOT_BITS)
   ) u_main (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (main_load),
-    .d       (skid_valid ? skid_slot : in_slot),
+    .enable  (main_gate),
+    .d       (main_next),
     .q       ({res_tuser, res_tdata})
   );
 
