@@ -38,6 +38,14 @@ set macro_halo 0.54
 # x axis leaves the M5 pins where they are.
 set partition_grid 0.192
 
+# The west slice column stands 1.92 um from the west edge. A slice's M6 supply
+# pins meet the top's M7 straps in the middle of the slice, and at x = 0 that
+# middle fell under a band of reserved M7 tracks, 0.9 to 1.6 um along M6 from
+# the nearest strap pair. At 1.92 um it falls between the VDD and VSS straps of
+# a pair, as in the east column; the channel between the columns narrows by as
+# much, and the die keeps its size.
+set west_column_x 1.92
+
 # PARTITIONS BY LEVEL
 # Slices above the spine are mirrored so that every slice faces it with its ports.
 set slice_places {
@@ -85,6 +93,9 @@ set m89_cut_pitch 0.114
 # segment heads one chain, and a lockup latch follows it and every partition.
 set scan_domains {clk lite_clk}
 set lite_scan_chain 0
+# Partition chains in placement order, west to east: the west column bottom and
+# top, the east column, then the dispatch partition beside the east edge.
+set scan_partition_order {u_slice0 u_slice2 u_slice1 u_slice3 u_dispatch}
 set lockup_latch DLLx1_ASAP7_75t_R
 set scan_gate_cell AND2x2_ASAP7_75t_R
 
@@ -116,6 +127,9 @@ set place_density 0.60
 # change theirs by 1.85.
 set clock_delay_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}   ;# slowest first
 set clock_delay_limit 24
+# The clock gate, with its copies, whose registers are brought to the clk mean,
+# and those registers
+set late_gate_group {u_stream.u_main.u_gate.u_icg* u_stream.u_main.q*}
 
 # Ports that placement leaves without a buffer get this one.
 set port_buffer BUFx3_ASAP7_75t_R

@@ -90,22 +90,62 @@ proc measure {clock} {
     mean [lmap pin [dict get $::register_clock_pins $clock] {lindex [pin_arrival $pin $::slow] 1}]
 }
 
-proc size_stage {stage master} {
-    $stage swapMaster [[ord::get_db] findMaster $master]
-    measure lite_clk
+# The mean slow-corner clock arrival at the clock pins of the top's instances
+# whose names match a pattern
+proc measure_group {pattern} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach inst [$::block getInsts] {
+        if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+            lappend arrivals [lindex [pin_arrival [sta_pin [$inst findITerm CLK]] $::slow] 1]
+        }
+    }
+    if {[llength $arrivals] == 0} {
+        error "cts: no clocked instance matches $pattern"
+    }
+    mean $arrivals
 }
 
-proc size_last_stage {stages target} {
+proc size_stage {stage master measure} {
+    $stage swapMaster [[ord::get_db] findMaster $master]
+    {*}$measure
+}
+
+proc size_last_stage {stages target measure label} {
     set best {}
     foreach master $::clock_delay_sizes {
-        set error [expr {abs([size_stage [lindex $stages end] $master] - $target)}]
+        set error [expr {abs([size_stage [lindex $stages end] $master $measure] - $target)}]
         if {$best eq "" || $error < [lindex $best 0]} {
             set best [list $error $master]
         }
     }
-    set arrival [size_stage [lindex $stages end] [lindex $best 1]]
-    puts [format "cts: lite_clk registers behind %d delay stages at %.1f ps, clk registers at %.1f ps" \
-        [llength $stages] $arrival $target]
+    set arrival [size_stage [lindex $stages end] [lindex $best 1] $measure]
+    puts [format "cts: %s behind %d delay stages at %.1f ps, clk registers at %.1f ps" \
+        $label [llength $stages] $arrival $target]
+}
+
+# Delay stages go in ahead of the load pins, at the location given, until the
+# measured arrival comes within half a stage of the target.
+proc delay_stages {load_pins location target measure name label} {
+    set arrival [{*}$measure]
+    puts [format "cts: %s at %.1f ps, clk registers at %.1f ps" $label $arrival $target]
+    set stages {}
+    set step 0.0
+    while {$target - $arrival > $step / 2 && [llength $stages] < $::clock_delay_limit} {
+        set stage [insert_buffer -buffer_cell [lindex $::clock_delay_sizes 0] -load_pins $load_pins \
+            -location $location -buffer_name $name -net_name $name]
+        set stage [$::block findInst [get_full_name $stage]]
+        set load_pins [get_pins [$stage getName]/A]
+        lappend stages $stage
+        if {$step == 0.0} {
+            set step [expr {[size_stage $stage [lindex $::clock_delay_sizes end] $measure] - $arrival}]
+        }
+        set arrival [size_stage $stage [lindex $::clock_delay_sizes 0] $measure]
+    }
+    if {[llength $stages] > 0} {
+        size_last_stage $stages $target $measure $label
+    }
+    return $stages
 }
 
 set tree_net [[[[lindex [loads [port_net lite_clk]] 0] getInst] findITerm Y] getNet]
@@ -113,24 +153,35 @@ set root [insert_buffer -buffer_cell $clock_root_buffer -load_pins [lmap iterm [
     -buffer_name lite_clk_tree_root -net_name lite_clk_tree]
 set root [$block findInst [get_full_name $root]]
 set location [lmap value [$root getLocation] {microns $value}]
-set target [measure clk]
-set arrival [measure lite_clk]
-puts [format "cts: lite_clk registers at %.1f ps, clk registers at %.1f ps" $arrival $target]
-set stages {}
-set step 0.0
-while {$target - $arrival > $step / 2 && [llength $stages] < $clock_delay_limit} {
-    set stage [insert_buffer -buffer_cell [lindex $clock_delay_sizes 0] -load_pins [get_pins [$root getName]/A] \
-        -location $location -buffer_name lite_clk_delay -net_name lite_clk_delay]
-    set stage [$block findInst [get_full_name $stage]]
-    lappend stages $stage
-    if {$step == 0.0} {
-        set step [expr {[size_stage $stage [lindex $clock_delay_sizes end]] - $arrival}]
+set lite_measure {measure lite_clk}
+set stages [delay_stages [get_pins [$root getName]/A] $location [measure clk] $lite_measure lite_clk_delay \
+    "lite_clk registers"]
+
+# RESULT PORT CLOCK
+# The clock gate of the result stream's main entry serves 147 registers in the
+# pocket, and the tree that the builder grew under it brings them about 60 ps
+# before the clk registers' mean. An early capture takes that much from the
+# res_tready input path, whose 393 ps budget counts from the mean, and gives it
+# to the output path, which needs less of it. Delay stages ahead of the clock
+# pins of the gate and its copies bring the entry's registers to the mean.
+lassign $late_gate_group gate_pattern register_pattern
+set gate_pins {}
+set gate_x {}
+set gate_y {}
+foreach inst [$block getInsts] {
+    if {[string match $gate_pattern [$inst getName]]} {
+        lappend gate_pins [sta_pin [$inst findITerm CLK]]
+        lassign [$inst getLocation] x y
+        lappend gate_x [microns $x]
+        lappend gate_y [microns $y]
     }
-    set arrival [size_stage $stage [lindex $clock_delay_sizes 0]]
 }
-if {[llength $stages] > 0} {
-    size_last_stage $stages $target
+if {[llength $gate_pins] == 0} {
+    error "cts: no clock gate matches $gate_pattern"
 }
+set gate_measure [list measure_group $register_pattern]
+set gate_stages [delay_stages $gate_pins [list [mean $gate_x] [mean $gate_y]] [measure clk] $gate_measure \
+    result_clock_delay "result port registers"]
 detailed_placement
 
 # TIMING REPAIR
@@ -139,9 +190,12 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 if {[llength $stages] > 0} {
-    size_last_stage $stages [measure clk]
+    size_last_stage $stages [measure clk] $lite_measure "lite_clk registers"
 }
-foreach stage [concat $root $stages] {
+if {[llength $gate_stages] > 0} {
+    size_last_stage $gate_stages [measure clk] $gate_measure "result port registers"
+}
+foreach stage [concat $root $stages $gate_stages] {
     $stage setDoNotTouch 1
 }
 repair_timing -hold -hold_margin $hold_margin

@@ -239,29 +239,15 @@ set by_height [lmap inst [dict get $domains clk] {
 set core_flops [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $by_height]] {lindex $item 2}]
 
 # PARTITION ORDER
-# The netlist joins the partitions' chains in their placement order, from the
-# first one behind scan_in to the last one, whose scan_out drives nothing.
-proc partition_chain {k} {
-    set block [ord::get_db_block]
-    set net [[$block findBTerm "scan_in\[$k\]"] getNet]
-    set chain {}
-    while 1 {
-        set next NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "scan_in\[$k\]"
-                    && [[[$iterm getInst] getMaster] isBlock]} {
-                set next [$iterm getInst]
-            }
-        }
-        if {$next eq "NULL"} {
-            return $chain
-        }
-        if {$next in $chain} {
-            error "scan: chain $k passes [$next getName] twice"
-        }
-        lappend chain $next
-        set net [[$next findITerm "scan_out\[$k\]"] getNet]
+# The netlist ties every partition's scan inputs low and leaves their scan
+# outputs open; the settings give the order in which the chains pass them.
+set partitions {}
+foreach name $scan_partition_order {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ni $partition_masters} {
+        error "scan: $name in scan_partition_order is not a partition"
     }
+    lappend partitions $inst
 }
 
 # LOCKUP LATCHES
@@ -278,10 +264,11 @@ proc lockup {name clock data} {
 }
 
 # SCAN GATES
-# The gate after each partition's lockup latch passes the chain only while
-# scan_en is high. The latch opens at the falling edge, so in functional use its
-# path into the next partition's scan input or to scan_out could never meet
-# those ports' budgets; with scan_en held low it carries no path at all.
+# A gate before each partition's scan input and before scan_out passes the chain
+# only while scan_en is high, so that in functional use every partition's scan
+# input is held at 0, as in the netlist. After a lockup latch, which opens at
+# the falling edge, the gate also removes a path that could never meet the next
+# port's budget.
 proc scan_gate {name data} {
     set block [ord::get_db_block]
     set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_gate_cell] $name]
@@ -338,28 +325,47 @@ proc stitch {flops previous} {
 
 # CHAINS
 # Chain k runs from scan_in[k] through the top's own segment, then through
-# chain k of each partition, with a lockup latch and a scan gate at each
-# partition exit, to scan_out[k]. The lite_clk flops form a segment of their own at the head of
-# one chain, behind a lockup latch.
+# chain k of each partition in the settings' order, each entered through a scan
+# gate and left through a lockup latch, and through a last scan gate to
+# scan_out[k]. The lite_clk flops form a segment of their own at the head of one
+# chain, behind a lockup latch.
 set partition_count 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $partition_masters} {
         incr partition_count
     }
 }
+if {[llength $partitions] != $partition_count} {
+    error "scan: scan_partition_order names [llength $partitions] of $partition_count partitions"
+}
+
+# A port or partition pin that the netlist leaves open gets a net of its own.
+proc pin_net {iterm name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc port_net {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] [$bterm getName]]
+        $bterm connect $net
+    }
+    return $net
+}
+
+set tie_nets {}
 set total [llength $core_flops]
 set report [open $stage_dir/chains.txt w]
 for {set k 0} {$k < $scan_chains} {incr k} {
     set first [expr {$k * $total / $scan_chains}]
     set last [expr {($k + 1) * $total / $scan_chains - 1}]
     set segment [keep_off_tail [strip_order [lrange $core_flops $first $last] $entry]]
-    set partitions [partition_chain $k]
-    if {[llength $partitions] != $partition_count} {
-        error "scan: chain $k passes [llength $partitions] partitions"
-    }
-
-    set port_net [[$block findBTerm "scan_in\[$k\]"] getNet]
-    [[lindex $partitions 0] findITerm "scan_in\[$k\]"] disconnect
+    set port_net [port_net [$block findBTerm "scan_in\[$k\]"]]
     set previous $port_net
     set lite_count 0
     if {$k == $lite_scan_chain} {
@@ -369,23 +375,24 @@ for {set k 0} {$k < $scan_chains} {incr k} {
         set previous [lockup scan_lockup_lite_$k lite_clk $previous]
     }
     set previous [stitch $segment $previous]
-    [[lindex $partitions 0] findITerm "scan_in\[$k\]"] connect $previous
 
     foreach partition $partitions {
-        set exit [[$partition findITerm "scan_out\[$k\]"] getNet]
-        set loads {}
+        set name [$partition getName]
+        set input [$partition findITerm "scan_in\[$k\]"]
+        if {[$input getNet] ne "NULL"} {
+            lappend tie_nets [[$input getNet] getName]
+            $input disconnect
+        }
+        $input connect [scan_gate scan_gate_in_${name}_$k $previous]
+        set exit [pin_net [$partition findITerm "scan_out\[$k\]"] ${name}_scan_out_$k]
         foreach iterm [$exit getITerms] {
             if {[$iterm getInst] ne $partition} {
-                lappend loads $iterm
+                error "scan: $name scan_out\[$k\] has a load in the netlist"
             }
         }
-        set previous [lockup scan_lockup_[$partition getName]_$k clk $exit]
-        set previous [scan_gate scan_gate_[$partition getName]_$k $previous]
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $previous
-        }
+        set previous [lockup scan_lockup_${name}_$k clk $exit]
     }
+    set previous [scan_gate scan_gate_out_$k $previous]
 
     set port [$block findBTerm "scan_out\[$k\]"]
     set tie [$port getNet]
@@ -396,6 +403,12 @@ for {set k 0} {$k < $scan_chains} {incr k} {
         [join [lmap partition $partitions {$partition getName}] {, }]"
 }
 close $report
+foreach name [lsort -unique $tie_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+        remove_unloaded $net
+    }
+}
 global_connect
 
 puts "scan: $scan_chains chains over [llength $core_flops] clk flops and [llength $lite_order] lite_clk flops"

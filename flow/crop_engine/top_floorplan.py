@@ -99,7 +99,12 @@ def outline(args):
 
     # Columns from the west edge: two slices, then the dispatch strip, each
     # channel as wide as it may be and no wider, on the partition grid.
+    west_x = number(tcl, "west_column_x")
+    if abs(west_x - snap(west_x, grid, "down")) > 1e-6 or west_x < 0:
+        sys.exit(f"outline: west_column_x {west_x} is not on the partition grid")
     east_x = snap(slice_width + channel, grid, "down")
+    if east_x - west_x - slice_width <= 0:
+        sys.exit("outline: the slice columns overlap")
     dispatch_x = snap(east_x + slice_width + channel, grid, "down")
 
     # The die ends on the site grid, so the core that holds the rows is the die.
@@ -114,7 +119,7 @@ def outline(args):
     if dispatch_y < 0:
         sys.exit("outline: the dispatch partition and the pocket do not fit the height")
 
-    column_x = {"west": 0.0, "east": east_x}
+    column_x = {"west": west_x, "east": east_x}
     row_y = {"north": north_y, "south": south_y}
     partitions = {}
     for level, (name, w, h) in sorted(slices.items()):
@@ -160,7 +165,7 @@ def outline(args):
             out.write(f"    {{{name} {' '.join(f'{v:.3f}' for v in box)}}}\n")
         out.write("}\n")
 
-    gaps = [east_x - slice_width, dispatch_x - east_x - slice_width]
+    gaps = [east_x - west_x - slice_width, dispatch_x - east_x - slice_width]
     pocket = regions["pocket"]
     print(f"outline: die {width:.3f} x {height:.3f} um (ratio {width / height:.4f}), "
           f"channels {gaps[0]:.3f} and {gaps[1]:.3f} um, spine {spine[1] - spine[0]:.2f} um high, "
