@@ -47,9 +47,8 @@ EQCHECK_PHYSICAL_CELLS = TAPCELL* FILLER* DECAP*
 # The checker refuses to hold an input that the RTL never reads, and only the top reads test_mode.
 EQCHECK_CONSTANTS_crop_engine = scan_en: 0, test_mode: 0
 
-# At the top, the chains run through the partitions' scan inputs, which the RTL joins directly. Those pins take their
-# RTL sources in the copy, read from the synthesized netlist, because only scan_en decides whether a partition reads them.
-EQCHECK_RESTORED_PINS_crop_engine = level_slice/scan_in dispatch_reorder/scan_in
+# No box pin takes its source from the synthesized netlist (--restore-pin): the RTL ties the partitions' scan inputs
+# low, and the layout's scan gates hold them low with scan_en at 0.
 
 final_dir = $(build_dir)/$*/eqcheck_final
 final_source = $(or $(EQCHECK_NETLIST),$(firstword $(wildcard build/$*/route/final.v build/$*/place/place.odb)))
