@@ -39,10 +39,18 @@ Figures come from the runs named in the table, at commits up to the one that add
   met), constraints by mode, and the flow from synthesis through floorplan,
   power grid, scan, placement, clock trees, routing, GDS, views, flat timing
   and equivalence at every level, with every placement target met.
-- **Open:** the top's sign-off items above; RTL freeze is not declared yet,
-  since tying the partitions' scan inputs low in the top's RTL is the planned
-  cure for the equivalence item; the revised floorplan's ECO and its sign-off;
-  a hand-off target that collects the views.
+- **Open:** the top's sign-off items above. Since run top-ir1 the RTL ties the
+  partitions' scan inputs low and keeps `res_tready` off the result entry's
+  clock gate (`31a1e34`), and the top flow gates every partition's scan input
+  and moves the west slice column 1.92 um east for the IR drop (`db7f932`).
+  On that layout `make equiv-final` proves the top with no restored pins, the
+  flow's extraction finds -3.2 ps (fill port register to the command stage),
+  and flat timing finds the `res_tready` input path 0.52 ps short of its
+  393 ps budget, so the CI target check of the port budgets still fails. No
+  whole run has been made on these commits, the partitions' whole runs must be
+  repeated on the RTL of `31a1e34`, and RTL freeze is not declared. A
+  post-route ECO stage for the top, the revised floorplan's sign-off and a
+  hand-off target that collects the views are still to come.
 
 ## Targets and results
 
