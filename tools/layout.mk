@@ -2,6 +2,8 @@
 # Four threads a run, and at most two runs at once on this machine.
 LAYOUT_THREADS = 4
 PNR = laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
+# The top's ECO stage takes its repair from here
+export ECO_REPAIR = tools/eco_repair.tcl
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads $(LAYOUT_THREADS) -no_splash -exit
 
 # $(call pnr_stage,LEVEL,STAGE,LOG[,SETTINGS]) runs the script of a stage on one level, keeps its
