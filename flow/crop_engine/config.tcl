@@ -154,3 +154,11 @@ set setup_margin 5
 # margin above. The repair stages therefore see those inputs this much earlier
 # than the constraints say.
 set port_hold_margin 20
+
+# ECO
+# The routed top is repaired on its own extraction to 5 ps of setup, which
+# covers the 1 to 2 ps by which flat timing, with the partitions' registers in
+# the clock mean, reads the port paths shorter than the partition views do.
+# Fill cells within 5 um of each cell on a path under the margins make room.
+set eco_setup_margin 5
+set eco_window 5

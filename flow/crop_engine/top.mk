@@ -83,11 +83,17 @@ $(TOP_BUILD)/groute/groute.odb: $(TOP_BUILD)/cts/cts.odb flow/crop_engine/groute
 	rm -f $(TOP_BUILD)/groute/runtime.txt
 	$(call top_stage,groute,flow/crop_engine/groute.tcl)
 
-# Detailed routing, fill and the results: database, DEF and netlist
+# Detailed routing and fill, in a stage of its own
+$(TOP_BUILD)/droute/droute.odb: $(TOP_BUILD)/groute/groute.odb flow/scripts/route.tcl
+	rm -f $(TOP_BUILD)/droute/runtime.txt
+	$(call top_stage,droute,flow/scripts/route.tcl,ROUTE_STAGE=droute)
+
+# The ECO on the routed database, and the results: database, DEF and netlist
 $(TOP_BUILD)/route/route.odb $(TOP_BUILD)/route/final.def $(TOP_BUILD)/route/final.v &: \
-    $(TOP_BUILD)/groute/groute.odb flow/scripts/route.tcl
+    $(TOP_BUILD)/droute/droute.odb flow/crop_engine/eco.tcl $(ECO_REPAIR) flow/crop_engine/clocks.tcl \
+    constraints/crop_engine_func.sdc
 	rm -f $(TOP_BUILD)/route/runtime.txt
-	$(call pnr_stage,crop_engine,route,route)
+	$(call top_stage,route,flow/crop_engine/eco.tcl)
 
 # Extracted parasitics and the final timing at both corners, in each mode
 $(TOP_BUILD)/timing/final.spef $(TOP_BUILD)/timing/func_timing.txt &: $(TOP_BUILD)/route/route.odb \

@@ -2,7 +2,13 @@ source flow/scripts/load.tcl
 set clock_tree_built 1
 open_stage groute $timing_corners
 set block [ord::get_db_block]
-set stage_dir $build/route
+# The top routes into a stage of its own, ahead of its ECO stage, which then
+# writes the final results under route/ as the partitions' route stage does.
+set stage route
+if {[info exists ::env(ROUTE_STAGE)]} {
+    set stage $::env(ROUTE_STAGE)
+}
+set stage_dir $build/$stage
 file mkdir $stage_dir
 
 # DETAILED ROUTE
@@ -34,7 +40,7 @@ report_design_area > $stage_dir/area.txt
 # RESULTS
 # The database and DEF are written before any extraction, which drops the
 # router's patches.
-save_stage route
+save_stage $stage
 write_def $stage_dir/final.def
 # Taps and fillers carry no logic and stay out of the netlist.
 set physical {}
