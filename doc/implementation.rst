@@ -777,6 +777,13 @@ The outline follows from the partitions' routed sizes.
   the 0.192 um partition grid, which gives 11.904 um. The width,
   2 x 247.104 + 2 x 11.904 + 74.412 um, is rounded up to whole sites:
   592.434 um.
+- The west slice column then stands 1.92 um east of the west edge
+  (``west_column_x``), so that its M6 clock and supply pins fall between the
+  VDD and VSS straps of a pair of the top's grid, as the east column's do. At
+  the west edge their middle fell under a band of reserved M7 tracks and the
+  static drop at ``u_slice0`` and ``u_slice2`` reached 2.05% (run
+  ``top-ir1``). The channel between the columns narrows to 9.984 um and the
+  die keeps its size.
 - The height is half the width, rounded to whole rows: 296.190 um, a ratio of
   2.0002.
 - The south slices stand 1.08 um above the south edge and the north slices are
@@ -802,7 +809,7 @@ well.
    * - ``u_slice0``
      - north-west, level 0
      - MX
-     - 0, 177.39
+     - 1.92, 177.39
      - 247.10 x 118.80
    * - ``u_slice1``
      - north-east, level 1
@@ -812,7 +819,7 @@ well.
    * - ``u_slice2``
      - south-west, level 2
      - R0
-     - 0, 1.08
+     - 1.92, 1.08
      - 247.10 x 118.80
    * - ``u_slice3``
      - south-east, level 3
@@ -941,9 +948,11 @@ stream's packet and error flags beside ``res_tready``. 684 registers are
 locked, 14 of them by anchor.
 
 Chain k runs from ``scan_in[k]`` through its share of the top's ``clk`` flops,
-then through chain k of each partition, in the order in which the netlist joins
-them (``u_slice0``, ``u_slice2``, ``u_slice1``, ``u_slice3``, ``u_dispatch``),
-to ``scan_out[k]``.
+then through chain k of each partition, west to east in the order that the
+settings give (``scan_partition_order``: ``u_slice0``, ``u_slice2``,
+``u_slice1``, ``u_slice3``, ``u_dispatch``), to ``scan_out[k]``. The RTL ties
+every partition's scan input low and leaves its scan output unread, so the
+chains between partitions are the layout's alone.
 
 - The ``clk`` flops are cut into eight horizontal strips of equal count, by
   height. A strip's segment starts at the x of the scan inputs, which come up
@@ -954,8 +963,9 @@ to ``scan_out[k]``.
   short, because the partition's scan input keeps its port budget in the
   functional mode. It is now 132 to 164 um, after a serpentine order that
   ended a segment 550 um away missed by 58.5 ps (run ``top-c1``).
-- A lockup latch (``DLLx1``, open while ``clk`` is low) follows every
-  partition, and an AND gate on ``scan_en`` follows each latch. The latch opens
+- An AND gate on ``scan_en`` drives every partition's scan input, a lockup
+  latch (``DLLx1``, open while ``clk`` is low) follows every partition, and an
+  AND gate on ``scan_en`` follows each latch. The latch opens
   at the falling edge, so its path into the next partition's scan input, or to
   ``scan_out``, could never meet those ports' functional budgets (it missed by
   258.5 ps in run ``top-p3``). With ``scan_en`` held low the gate holds its
@@ -1042,9 +1052,43 @@ The top's rows are four fifths empty, so they are filled with decaps of each
 threshold voltage, largest first, and fillers for the gaps, before detailed
 routing. That takes about 110,000 instances, a tenth of a fill with fillers
 alone, and the detailed router routes around the decaps' M1. Detailed routing
-then runs as in the partitions, and the router's checker runs again over the
-filled rows. The results are ``build/crop_engine/route/final.def`` and the
-netlist ``build/crop_engine/route/final.v``.
+then runs as in the partitions, in a stage of its own (``droute``), and the
+router's checker runs again over the filled rows.
+
+ECO stage
+~~~~~~~~~
+
+The last setup and hold misses are repaired on the routed database by a
+scripted stage, ``flow/crop_engine/eco.tcl``, which starts from the
+``droute`` database and writes the top's results where the partitions' route
+stage writes theirs: ``build/crop_engine/route/route.odb``, ``final.def`` and
+the netlist ``final.v``.
+
+- The stage extracts the routed wires and reads the constraints again on
+  them, since the port budgets count from the mean register clock arrival that
+  the constraints take when they are read. Without that second reading the
+  ``res_tready`` paths looked 6 ps better than the timing stage then found
+  them.
+- It lists the cells of every path under 5 ps of setup (``eco_setup_margin``)
+  or under the hold margin, and takes out the decaps and fillers within 5 um
+  (``eco_window``) of each, so that the repair has sites beside them. The
+  other decaps stay where the router routed around them.
+- The repair then runs rounds of setup and hold repair on extracted wires,
+  each routed incrementally and extracted again; a round that does not gain is
+  undone. The router's include provides it (``ECO_REPAIR``).
+- The freed sites are filled again with plain fillers, which draw no M1 beside
+  the new wires, and the router's checker runs over the whole layout; any
+  marker stops the stage.
+
+Flat timing places the mean register clock with the partitions' own registers
+and reads the port paths 1 to 2 ps shorter than the top's session with the
+partitions' views, which is why setup keeps 5 ps in hand. On the layout of
+commit ``f7c97fc`` (run ``top-r9``) the stage took the worst setup slack from
+-3.23 ps (the fill port register to the command stage) to +1.08 ps (a lockup
+latch's input, which lends time), hold from 4.88 ps to 10.63 ps, and the
+``res_tready`` input from -0.52 ps to +5.13 ps against its 393 ps budget in
+flat timing, with 138 cells on the listed paths, 7,781 fill cells taken out,
+two rounds kept and two undone, and no marker.
 
 Extraction, timing and GDS
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -8,7 +8,7 @@ project's root, with nothing else heavy on the machine beside it:
 
     signoff run signoff/dispatch_reorder.toml --out build/signoff_dispatch_reorder -j 8
 
-The last two runs added ``--record``, which wrote the partition's figures to
+The last three runs added ``--record``, which wrote the partition's figures to
 ``runs/signoff.csv``. The partition is tested where it stands, as
 ``u_dispatch`` in the top's testbench, and its power is that of ``u_dispatch``
 in the workload run. Each ``fakeram_256x64`` counts 3 mW and each
@@ -39,6 +39,11 @@ macros are estimates.
      - PASS
      - 24 min 34 s
      - 13.0 GB
+   * - ``dispatch-s4``
+     - rebuilt at ``f7c97fc``, after the top's RTL change of ``31a1e34``
+     - PASS
+     - 22 min 50 s
+     - not measured (two runs side by side, 34 GB free at 19 minutes)
 
 Peak memory is the largest sum of resident memory over the run's processes,
 sampled every 5 s. The timing checks of both modes (``exceptions``,
@@ -163,6 +168,16 @@ partition's run to the RTL that the top reads, so we ran once more on the same
 layout (``dispatch-s3``). It gave the same figures and verdict, and its figures
 are the ones recorded. It took longer because another level's whole run shared
 the machine.
+
+Fourth run
+----------
+
+The top's RTL changed at ``31a1e34`` (the result port and the partitions'
+tied scan inputs), which puts the partition's run out of date for the top's
+check of its levels. The partition was laid out again from the committed
+files of ``f7c97fc`` and judged with ``-j 4`` beside the slice's sixth run.
+Its figures are those of the third run (setup +20.4 ps, hold +6.6 ps,
+77.5 mW), and the verdict was ``SIGNOFF PASS dispatch_reorder``.
 
 Not checked
 -----------

@@ -8,7 +8,7 @@ with nothing else heavy on the machine beside it:
 
     signoff run signoff/level_slice.toml --out build/signoff_level_slice -j 8
 
-The last four runs added ``--record``, which wrote the slice's figures to
+The last five runs added ``--record``, which wrote the slice's figures to
 ``runs/signoff.csv``. The slice is tested where it stands, as ``u_slice0`` to
 ``u_slice3`` in the top's testbench, and its power is that of ``u_slice0`` in
 the workload run. Each ``fakeram_256x64`` counts 3 mW on top of its Liberty
@@ -48,6 +48,11 @@ and the paths through the macros are estimates.
      - PASS
      - 16 min 37 s
      - 15.6 GB
+   * - ``slice-s6``
+     - rebuilt at ``f7c97fc``, after the top's RTL change of ``31a1e34``
+     - PASS
+     - 22 min 57 s
+     - not measured (two runs side by side, 34 GB free at 19 minutes)
 
 Peak memory is the largest sum of resident memory over the run's processes,
 sampled every 5 s. It comes about two minutes in, while parasitics and timing
@@ -144,6 +149,16 @@ recorded.
 The grid needed no change. The worst drop lies at a clock buffer of the
 macros' tree between two bank blocks, 5.7 mV on VSS. Each macro draws 6.9 mW,
 and three M5 straps of each net cross it.
+
+Sixth run
+---------
+
+The top's RTL changed again at ``31a1e34`` (the result port and the
+partitions' tied scan inputs). The slice was laid out again from the committed
+files of ``f7c97fc`` and judged with ``-j 4`` beside the dispatch partition's
+fourth run. Its figures are those of the fifth run (setup +15.6 ps, hold
++6.8 ps, 137.5 mW, 0.81% IR drop, 28 of 30 and 18 of 20 mutants), and the
+verdict was ``SIGNOFF PASS level_slice``.
 
 Not checked
 -----------

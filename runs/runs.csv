@@ -63,3 +63,6 @@ dispatch-s3,dispatch_reorder,signoff,20.4,0,6.6,,0,6138,f9f7e79
 top-s1,crop_engine,signoff,-9.3,-9.5,,,,,1a75a3a
 top-ir1,crop_engine,route,-2.4,-4.4,3.5,0,0,,990b66c
 slice-s5,level_slice,signoff,15.6,0,6.8,,0,7918,34eacdf
+slice-s6,level_slice,signoff,15.6,0,6.8,,0,7918,f7c97fc
+dispatch-s4,dispatch_reorder,signoff,20.4,0,6.6,,0,6138,f7c97fc
+top-r9,crop_engine,route,1.1,0,10.4,0,0,,f7c97fc
