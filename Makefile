@@ -43,7 +43,7 @@ $(addprefix early-,$(LEVELS)): early-%: build/%/synth.v
 
 signoff-ci:
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff_ci_$$level || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_$$level || exit 1; \
 	done
 	$(MAKE) early
 

@@ -1382,9 +1382,10 @@ the level is placed.
      - setup and hold at or above zero and no router marker at any level
 
 CI (``make ci``, ``scripts/ci.sh``) runs the lock, the model tests, the
-testbench through sign-off at every level, the flow at full size, equivalence
-of the routed netlists, flat timing, the four-state check of every level, the
-scan shift of both partitions and the target checks, except the IR split,
+testbench, its coverage and the mutants through sign-off at every level, the
+flow at full size, equivalence of the routed netlists, flat timing, the
+four-state check of every level, the scan shift of every level (the top's
+through its partitions' netlists) and the target checks, except the IR split,
 which needs whole sign-off runs. ``make signoff`` runs sign-off at every level
 and then the scan shift, the four-state check, flat timing and every target
 check.

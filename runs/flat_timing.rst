@@ -1,6 +1,63 @@
 Flat timing across the hierarchy
 ================================
 
+Latest sessions
+---------------
+
+The sessions on the layouts of ``f7c97fc`` (partitions' route stage and the
+top's ECO stage, run ``top-r9``) gave these worst slacks in ps, TNS 0
+everywhere. ``make flat-timing`` took 63 s for all sixteen sessions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scope
+     - ``func`` SS setup
+     - ``func`` SS hold
+     - ``func`` FF setup
+     - ``func`` FF hold
+   * - Flat, all paths
+     - 2.40
+     - 22.45
+     - 129.71
+     - 5.73
+   * - Inside the slices, flat and alone
+     - 11.18
+     - 27.61
+     - 310.30
+     - 5.74
+   * - Inside ``u_dispatch``, flat and alone
+     - 14.65
+     - 22.45
+     - 310.70
+     - 6.25
+   * - The top's own paths, flat
+     - 7.89
+     - 35.93
+     - 310.50
+     - 10.35
+   * - Across partition pins, flat (with views)
+     - 2.40 (1.04)
+     - 55.46 (55.82)
+     - 152.00 (151.70)
+     - 27.92 (27.90)
+
+The worst setup path is again a partition's last scan flop into the lockup
+latch behind it (``u_slice3`` to ``scan_lockup_u_slice3_7``), a latch that
+lends time. In ``shift`` the worst setup slack is 384.81 ps at SS and hold is
+22.45 ps at SS and 5.73 ps at FF.
+
+``make check-port-budgets`` on the top alone passed on the same layout: fill
+inputs +15.08 ps setup at SS and +9.76 ps hold at FF, ``res_tready`` +5.13 ps
+setup at SS and +21.73 ps hold at FF, fill outputs +134.20 ps and result
+outputs +53.12 ps setup at SS. Before the ECO stage the ``res_tready`` input
+was 0.52 ps short at SS, on the layout of ``db7f932``.
+
+The sections below record the first sessions, on the layouts of ``b0c67ed``.
+
+First sessions
+--------------
+
 We timed the engine flat with ``make flat-timing``: the top's routed netlist
 linked with the routed netlists of ``level_slice`` and ``dispatch_reorder`` as
 real hierarchy, one session of the router for each mode and corner at four
@@ -39,7 +96,7 @@ the netlist, as it should. The runs below read the new pair, which gives the
 same figures as the routing before it.
 
 Results
--------
+~~~~~~~
 
 .. list-table:: Worst slack in ps (TNS 0 everywhere)
    :header-rows: 1
@@ -127,7 +184,7 @@ registers as well. Port budgets are therefore judged on the top alone, as
 sign-off judges them, by ``make check-port-budgets``.
 
 Worst paths across partition pins
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The worst crossing for setup is the path from each partition's last scan flop
 to the lockup latch behind it in the top. The latch closes at the falling edge,
@@ -179,7 +236,7 @@ runs from one partition straight into another. The result registers of
 that take their words, which gives the result buses their hold slack.
 
 Target checks
--------------
+~~~~~~~~~~~~~
 
 ``make check-targets`` ran on the same results. It fails, on the IR split
 alone:
@@ -210,7 +267,7 @@ split on a top at 1.6 %, a partition and the top at 3.1 % together, a net
 missing from a partition and a report whose ``ir`` check did not run.
 
 Not checked
------------
+~~~~~~~~~~~
 
 - No level has had a whole sign-off run with power and IR drop, so the IR
   split cannot pass yet.

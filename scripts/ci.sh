@@ -29,7 +29,7 @@ step lock          signoff lock
 step model_tests   python3 -m pytest -q tests
 for level in level_slice dispatch_reorder crop_engine; do
   step "signoff_function_$level" \
-    signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "build/signoff_ci_$level"
+    signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants --out "build/signoff_ci_$level"
 done
 
 # FLOW AT FULL SIZE
@@ -40,7 +40,7 @@ step flow_results  python3 scripts/check_flow_results.py
 step equivalence   make equiv-final
 step flat_timing   make flat-timing
 step four_state    make four-state
-step scan_shift    make scan-shift-level_slice scan-shift-dispatch_reorder
+step scan_shift    make scan-shift
 step targets       make check-utilization check-vt-share check-floorplans check-port-budgets
 for level in level_slice dispatch_reorder crop_engine; do
   step "floorplan_$level" make "check-floorplan-$level"

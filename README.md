@@ -79,8 +79,8 @@ Figures come from the runs named in the table, at commits up to the one that add
 ## Building and testing
 
 The test command is `make ci` (it is what `.ci/run` runs). It checks the
-locked limits, runs the model tests and the testbench through sign-off at every
-level, builds all three levels at full size from synthesis to GDS, proves each
+locked limits, runs the model tests and the testbench, its coverage and the
+mutants through sign-off at every level, builds all three levels at full size from synthesis to GDS, proves each
 final netlist equal to the RTL, and runs the flat timing, four-state, scan
 shift, floorplan, target and early sign-off checks. It ends with a line
 `N passed, N failed`.
@@ -88,7 +88,7 @@ shift, floorplan, target and early sign-off checks. It ends with a line
 | Command | What it does |
 |---|---|
 | `make` | Synthesis and layout of every level to GDS, from the committed files |
-| `make ci` | The CI checks above, about 25 minutes on this machine |
+| `make ci` | The CI checks above, about 30 minutes on this machine |
 | `make signoff` | Everything, then a whole `signoff` run on each level (partitions first) and the project's own checks |
 | `make bench` | The eleven testbench runs in Verilator |
 | `make model`, `make golden` | The Murphi models (outside CI) and the golden vectors of the reference model |
