@@ -1357,7 +1357,7 @@ router marker that ``signoff/pending`` does not list. ``make early-LEVEL`` runs
 sign-off's early checks on the level's placed DEF, or on its netlist before
 the level is placed.
 
-.. list-table:: Own checks on runs ``slice-r4``, ``dispatch-r4`` and ``top-r7``
+.. list-table:: Own checks on the layouts of ``f7c97fc`` (top run ``top-r9``) and the whole runs ``slice-s6``, ``dispatch-s4``, ``top-s2``
    :header-rows: 1
 
    * - Check
@@ -1366,18 +1366,22 @@ the level is placed.
      - 63.22 % (``level_slice``, target 63 %), 61.96 % (``dispatch_reorder``,
        target 62 %)
    * - SLVT share
-     - 13.2 %, 12.1 % and 7.6 % of the cells of the slice, the dispatch
+     - 13.2 %, 7.1 % and 8.1 % of the cells of the slice, the dispatch
        partition and the top
    * - Floorplan
-     - all six layouts pass, with channels of 11.904 um and 3,097 of 9,257 M7
-       tracks reserved
+     - all six layouts pass, with channels of 9.984 um between the slice
+       columns and 11.904 um beside the dispatch partition, and 3,096 of
+       9,256 M7 tracks reserved
    * - IR split
-     - fails, because no level has a recorded whole sign-off run with an
-       ``ir`` figure yet
+     - passes: slice 0.73 % and 0.81 %, dispatch 0.66 % and 0.66 %, top
+       1.44 % on each net; 2.25 % on VSS through the slice and the top,
+       against 3 %. It compares each report's figure with its worst net to
+       the precision that the report prints, and was seen to fail on a
+       report whose figure disagreed and on one with the top at 1.64 %.
    * - Port budgets
-     - constraints at the budgets, fill inputs at least 46.81 ps of setup and
-       12.82 ps of hold slack, the result input 12.75 ps of setup and
-       16.33 ps of hold, outputs 23.76 ps or more
+     - constraints at the budgets, fill inputs +15.08 ps of setup (SS) and
+       +9.76 ps of hold (FF), ``res_tready`` +5.13 ps of setup and +21.73 ps
+       of hold, outputs +53.12 ps of setup or more
    * - Flow results
      - setup and hold at or above zero and no router marker at any level
 
@@ -1393,14 +1397,10 @@ check.
 Not yet run
 -----------
 
-- No level has a recorded whole sign-off run, so power, static IR drop, the
-  gate-level simulations, coverage and mutants have no recorded figure, and
-  the IR split fails. ``signoff/pending`` lists each of them with its reason.
-- The top's GDS has not been through DRC and LVS, and the top has had no
-  antenna or crossing check in sign-off.
-- The layouts predate the reset on the dispatch stream's last flag, so the
-  dispatch partition, and the top on its new views, have to be built again
-  from the current RTL.
 - The top's own abstract LEF and timing models, and a make target that
   collects the hand-off views, are not written yet.
-- The revised floorplan and its engineering change are not built.
+- The revised floorplan and its engineering change are not built; its port
+  budgets are met on the first revision's layout.
+- The DRC deck of sign-off judges a sample of windows (360 of 1,800 at the
+  top), and LVS traces metal and vias to the cells' pins, since ASAP7 has no
+  device extraction.

@@ -873,13 +873,15 @@ fewer strobes than cycles fails.
      - 8
      - 6688 (chain 0), 6470 to 6472
      - 6 (chain 0), 5
-     - 9045
+     - 9046
 
 A chain of the top holds its own segment of about 1100 flops (chain 0 also
 the 218 ``lite_clk`` flops behind their lockup latch), then chain ``k`` of
 ``u_slice0``, ``u_slice2``, ``u_slice1``, ``u_slice3`` and ``u_dispatch``,
-each followed by its lockup latch and scan gate. Every chain of every level
-shifted its sequence out unchanged after exactly its length.
+each entered through a scan gate and followed by its lockup latch and scan
+gate. Every chain of every level shifted its sequence out unchanged after
+exactly its length, the top's last on the layout of ``f7c97fc``, after its
+ECO stage (build 474 s).
 
 .. list-table:: Run times of the scan shift (shared machine, four build threads)
    :header-rows: 1

@@ -66,3 +66,4 @@ slice-s5,level_slice,signoff,15.6,0,6.8,,0,7918,34eacdf
 slice-s6,level_slice,signoff,15.6,0,6.8,,0,7918,f7c97fc
 dispatch-s4,dispatch_reorder,signoff,20.4,0,6.6,,0,6138,f7c97fc
 top-r9,crop_engine,route,1.1,0,10.4,0,0,,f7c97fc
+top-s2,crop_engine,signoff,4.1,0,8.1,,0,6027,f7c97fc

@@ -1,4 +1,19 @@
 name,figure,value
+crop_engine,bench_cycles_per_box,49
+crop_engine,bench_first_result_latency,228
+crop_engine,cell_area_um2,6027.33
+crop_engine,core_area_um2,103963
+crop_engine,die_area_um2,175457
+crop_engine,excepted_endpoints,8
+crop_engine,exceptions,10
+crop_engine,hold_slack_ns,0.008079
+crop_engine,max_delays_ns,12.142
+crop_engine,period_ns,0.714
+crop_engine,power_mw,636.85
+crop_engine,setup_slack_ns,0.004075
+crop_engine,synth_cells,18166
+crop_engine,timed_endpoints,40990
+crop_engine,wire_length_um,594951
 dispatch_reorder,bench_cycles_per_box,49
 dispatch_reorder,bench_first_result_latency,228
 dispatch_reorder,cell_area_um2,6077.6

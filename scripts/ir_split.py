@@ -25,6 +25,7 @@ def level_drops(level, path):
     except (ValueError, KeyError, TypeError):
         raise ValueError(f"{level}: {path} holds no ir check")
     drops = {}
+    tolerance = 1e-6
     for item in check.get("items", []):
         found = DROP_ITEM.match(item.get("name", ""))
         if not found:
@@ -33,11 +34,14 @@ def level_drops(level, path):
         if item.get("status") == "error" or not value:
             raise ValueError(f"{level}: {path} has no figure for {found[1]}: {item.get('text', '')}")
         drops[found[1]] = float(value[1])
+        # The item text rounds the figure: half a unit of its last printed place
+        decimals = len(value[1].split(".")[1]) if "." in value[1] and "e" not in value[1].lower() else 6
+        tolerance = max(tolerance, 0.5 * 10 ** -decimals)
     if not drops:
         items = "; ".join(item.get("text", "") for item in check.get("items", [])) or "no items"
         raise ValueError(f"{level}: the ir check of {path} gives no drop per supply net ({items})")
     figure = check.get("figures", {}).get("ir_drop_pct", {}).get("value")
-    if figure is not None and abs(figure - max(drops.values())) > 1e-6:
+    if figure is not None and abs(figure - max(drops.values())) > tolerance + 1e-9:
         raise ValueError(f"{level}: ir_drop_pct {figure} is not the worst net's {max(drops.values())}")
     return drops
 

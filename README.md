@@ -13,44 +13,32 @@ macros), 75 macros in all.
 
 ## Status
 
-Figures come from the runs named in the table, at commits up to the one that adds run top-ir1;
-`runs/runs.csv` gives the commit of every run.
+Figures come from the runs named in the table; `runs/runs.csv` gives the
+commit of every run. The current layouts are those of commit `f7c97fc`, on the
+RTL of `31a1e34`.
 
-- **Signed off:** `level_slice` (whole runs slice-s4 and slice-s5, SIGNOFF PASS) and
-  `dispatch_reorder` (whole runs dispatch-s2 and dispatch-s3, SIGNOFF PASS), both in the
-  `func` and `shift` modes at the SS, TT and FF corners.
-- **Not signed off:** the top `crop_engine`. Its whole run on the layout of
-  commit `1a75a3a` passed placement, routing, grid, macros, clocks,
-  electrical, bench, coverage, mutants and the timing audits, and left these
-  open, each listed in `signoff/pending` with its figure and cause:
-  - static IR drop against 1.5%: 9.65% in that run, 2.05% (VDD) after the
-    denser top grid of run top-ir1, worst at `u_slice0` and `u_slice2`, whose
-    M6 pin middle falls under a reserved M7 band;
-  - setup at the slow corner, -9.3 ps on two endpoints (the fill grant to
-    `fill_ready` across the die), fixed in the RTL at `b4b2c73`; the rebuilt
-    top (top-ir1) misses by 2.4 ps at the flow's own extraction on the
-    `res_tready` input path, and has not been signed off again;
-  - 40 partition `scan_in` pins that the equivalence checks see wired through
-    the inserted lockup latches and scan gates;
-  - the reset crossing entry for shift mode, the DRC deck, the levels and
-    goals checks, which are to be rerun.
+- **Signed off, every level:** `level_slice` (whole run slice-s6),
+  `dispatch_reorder` (dispatch-s4) and the top `crop_engine` (top-s2), each
+  SIGNOFF PASS in the `func` and `shift` modes at the SS, TT and FF corners,
+  with `signoff/pending` empty.
+- **RTL freeze:** declared at commit `31a1e34`. From here on an RTL change
+  needs a reason from a report, a review or a failing test, written in its
+  commit.
 - **Closed:** the full-size RTL, specification, reference and Murphi models,
-  testbench (eleven runs, 100% line and branch coverage, every mutant bar
-  met), constraints by mode, and the flow from synthesis through floorplan,
-  power grid, scan, placement, clock trees, routing, GDS, views, flat timing
-  and equivalence at every level, with every placement target met.
-- **Open:** the top's sign-off items above. Since run top-ir1 the RTL ties the
-  partitions' scan inputs low and keeps `res_tready` off the result entry's
-  clock gate (`31a1e34`), and the top flow gates every partition's scan input
-  and moves the west slice column 1.92 um east for the IR drop (`db7f932`).
-  On that layout `make equiv-final` proves the top with no restored pins, the
-  flow's extraction finds -3.2 ps (fill port register to the command stage),
-  and flat timing finds the `res_tready` input path 0.52 ps short of its
-  393 ps budget, so the CI target check of the port budgets still fails. No
-  whole run has been made on these commits, the partitions' whole runs must be
-  repeated on the RTL of `31a1e34`, and RTL freeze is not declared. A
-  post-route ECO stage for the top, the revised floorplan's sign-off and a
-  hand-off target that collects the views are still to come.
+  testbench (eleven runs, 100% line and branch coverage at every level, every
+  mutant bar met), constraints by mode, and the flow from synthesis through
+  floorplan, power grid, scan, placement, clock trees, routing, the top's
+  post-route ECO stage, GDS, views, flat timing and equivalence at every
+  level, with every placement target met, the port budgets of the revised
+  floorplan (fill 357 ps, result stream 393 ps) met on this layout, the IR
+  split (2.25% of 3%) and the top's eight scan chains shifted through the
+  partitions' netlists.
+- **Open:** the revised floorplan and its change order (pins and wires only)
+  are not built; the top has no abstract LEF or timing model of its own, and
+  no make target collects the hand-off views yet. The DRC deck judges a sample
+  of windows, and LVS traces metal to the cells' pins (ASAP7 has no device
+  extraction); the SRAM views are typical only, so power, IR drop and macro
+  paths are estimates.
 
 ## Targets and results
 
@@ -60,28 +48,28 @@ Figures come from the runs named in the table, at commits up to the one that add
 | First result beat, idle engine | at most 236 cycles (16 to the first tile read) | 228 | testbench run workload |
 | Slice cells at `CHANNELS` = 16 | about 62,000 (estimate) | 41,436 | synthesis at 1fe384a |
 | Dispatch cells | about 35,000 (estimate) | 26,090 | synthesis at 1fe384a |
-| Top logic cells | about 25,000 (estimate) | 17,894 | synthesis at b4b2c73 |
+| Top logic cells | about 25,000 (estimate) | 18,171 | synthesis at 31a1e34 |
 | Starting utilization | 63% slice, 62% dispatch | 63.22%, 61.96% | `make check-utilization` |
 | Placed setup, slow corner | no worse than -36 ps | +22.4, +30.9, +44.5 ps | slice-p4-repair, dispatch floorplan record, top-p4 |
-| SLVT share | at most 32% of cells | 13.2%, 12.1%, 7.6% | `make check-vt-share` on the routed netlists |
-| Die | 2:1, long side east-west | 592.43 x 296.19 um | top-r8 |
-| Channels between partitions | at most 12 um | 11.904 um | top-r8, `check_top_floorplan.py` |
-| M7 reservation | a third of the tracks | 3,097 of 9,257 tracks blocked | top-r8 |
-| Router violations | 0 | 0, 0, 0 | slice-r5, dispatch-r5, top-r8 |
-| Routed setup / hold (flow's extraction) | 0 ps or better | slice +11.2 / +5.8, dispatch +14.7 / +6.3, top -2.4 / +3.5 (open) | slice-r5, dispatch-r5, top-ir1 |
-| Sign-off setup / hold | 0 ps or better | slice +15.6 / +6.8, dispatch +20.4 / +6.6, top -9.3 ps (open) | slice-s5, dispatch-s3, top-s1 |
-| Flat timing, register paths | 0 ps or better | setup 0.0 (lockup latches), hold +5.7 ps | `make flat-timing` on top-r8 |
-| Static IR drop | 1.5% per level, 3% together | slice 0.81%, dispatch 0.66%, top 2.05% (open) | slice-s4, dispatch-s2, top-ir1 |
-| Power at TT (estimate, typical SRAM model) | none | slice 137.5 mW, dispatch 77.5 mW, whole block 636.8 mW | slice-s4, dispatch-s2, top-ir1 |
+| SLVT share | at most 32% of cells | 13.2%, 7.1%, 8.1% | `make check-vt-share` on the routed netlists of f7c97fc |
+| Die | 2:1, long side east-west | 592.43 x 296.19 um (175,473 um2) | top-r9 |
+| Channels between partitions | at most 12 um | 9.984 um between the slice columns, 11.904 um beside the dispatch partition | top-r9, `check_top_floorplan.py` |
+| M7 reservation | a third of the tracks | 3,096 of 9,256 tracks blocked | top-r9 |
+| Router violations | 0 | 0, 0, 0 | slice-r5, dispatch-r5, top-r9 |
+| Routed setup / hold (flow's extraction) | 0 ps or better | slice +11.2 / +5.8, dispatch +14.7 / +6.3, top +1.1 / +10.4 | slice-r5, dispatch-r5, top-r9 |
+| Sign-off setup / hold | 0 ps or better | slice +15.6 / +6.8, dispatch +20.4 / +6.6, top +4.1 / +8.1 | slice-s6, dispatch-s4, top-s2 |
+| Flat timing, register paths | 0 ps or better | setup +2.4 ps (a lockup latch), hold +5.7 ps | `make flat-timing` on top-r9 |
+| Static IR drop | 1.5% per level, 3% together | slice 0.81%, dispatch 0.66%, top 1.44%; 2.25% together | slice-s6, dispatch-s4, top-s2, `make check-ir-split` |
+| Power at TT (estimate, typical SRAM model) | none | slice 137.5 mW, dispatch 77.5 mW, whole block 636.9 mW | slice-s6, dispatch-s4, top-s2 |
 | Equivalence, final netlist to RTL | proved | all three levels | `make equiv-final` |
-| Sign-off | SIGNOFF PASS | slice PASS, dispatch PASS, top open | see Status |
+| Sign-off | SIGNOFF PASS | PASS at every level | slice-s6, dispatch-s4, top-s2 |
 
 ## Building and testing
 
 The test command is `make ci` (it is what `.ci/run` runs). It checks the
 locked limits, runs the model tests and the testbench, its coverage and the
-mutants through sign-off at every level, builds all three levels at full size from synthesis to GDS, proves each
-final netlist equal to the RTL, and runs the flat timing, four-state, scan
+mutants through sign-off at every level, builds all three levels at full size
+from synthesis to GDS, proves each final netlist equal to the RTL, and runs the flat timing, four-state, scan
 shift, floorplan, target and early sign-off checks. It ends with a line
 `N passed, N failed`.
 
