@@ -350,7 +350,7 @@ works the outline out from it.
      - 62 %
      - height 250.02 um
      - 2.16 um
-     - 74.41 x 250.02 um
+     - 74.36 x 250.02 um
      - 8,617 um2
      - 61.96 %
 
@@ -775,8 +775,8 @@ The outline follows from the partitions' routed sizes.
 - Across, the die holds two slices, a channel, a second channel and the
   dispatch strip. Each channel is as wide as it may be, 12 um, rounded down to
   the 0.192 um partition grid, which gives 11.904 um. The width,
-  2 x 247.104 + 2 x 11.904 + 74.412 um, is rounded up to whole sites:
-  592.434 um.
+  2 x 247.104 + 2 x 11.904 + 74.358 um, is rounded up to whole sites:
+  592.380 um.
 - The west slice column then stands 1.92 um east of the west edge
   (``west_column_x``), so that its M6 clock and supply pins fall between the
   VDD and VSS straps of a pair of the top's grid, as the east column's do. At
@@ -785,7 +785,7 @@ The outline follows from the partitions' routed sizes.
   ``top-ir1``). The channel between the columns narrows to 9.984 um and the
   die keeps its size.
 - The height is half the width, rounded to whole rows: 296.190 um, a ratio of
-  2.0002.
+  exactly 2.
 - The south slices stand 1.08 um above the south edge and the north slices are
   flush with the north edge. The spine takes the height that the two slice rows
   leave, 296.19 - 1.08 - 2 x 118.80 = 57.51 um.
@@ -830,9 +830,9 @@ well.
      - east edge, below the pocket
      - R0
      - 518.02, 16.13
-     - 74.41 x 250.02
+     - 74.36 x 250.02
 
-The die is 592.43 x 296.19 um (175,473 um2). The slices are found as the
+The die is 592.38 x 296.19 um (175,457 um2). The slices are found as the
 instances of ``level_slice`` and placed by the level in their name, so every
 slice faces the spine with its ports and its clock pin at the middle of that
 edge. The spine is 57.5 um high, more than the planned 50 um, because the 2:1
@@ -1104,8 +1104,10 @@ partition's GDS shares with the top's are checked to be drawn alike and taken
 once. The M7 blockages that hold the SoC's tracks are routing blockages only
 and have no shape in the GDS.
 
-The top has no views of its own yet: no abstract LEF and no timing model of
-``crop_engine`` is written.
+The top's abstract LEF and Liberty views are written as the partitions' are,
+each corner in a session of its own, and ``make handoff`` collects them with
+the layout, netlists, parasitics and constraints (see "Integration", Hand-off
+views).
 
 Checks
 ~~~~~~
@@ -1140,7 +1142,7 @@ paths into and out of them are estimates.
    * - Cells after routing (taps, decaps and fill aside), area with taps
      - 37,226, 5,797 um2
    * - Die
-     - 592.43 x 296.19 um (ratio 2.000)
+     - 592.38 x 296.19 um (ratio 2.000)
    * - Utilization of the spine, after placement and after routing
      - 15.5 %, 19.1 % (cells and taps)
    * - Utilization of the pocket, after placement and after routing
@@ -1389,16 +1391,14 @@ CI (``make ci``, ``scripts/ci.sh``) runs the lock, the model tests, the
 testbench, its coverage and the mutants through sign-off at every level, the
 flow at full size, equivalence of the routed netlists, flat timing, the
 four-state check of every level, the scan shift of every level (the top's
-through its partitions' netlists) and the target checks, except the IR split,
-which needs whole sign-off runs. ``make signoff`` runs sign-off at every level
+through its partitions' netlists), the target checks, except the IR split,
+which needs whole sign-off runs, and ``make handoff``. ``make signoff`` runs sign-off at every level
 and then the scan shift, the four-state check, flat timing and every target
 check.
 
 Not yet run
 -----------
 
-- The top's own abstract LEF and timing models, and a make target that
-  collects the hand-off views, are not written yet.
 - The revised floorplan and its engineering change are not built; its port
   budgets are met on the first revision's layout.
 - The DRC deck of sign-off judges a sample of windows (360 of 1,800 at the

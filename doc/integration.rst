@@ -1,8 +1,8 @@
 Integration
 ===========
 
-``crop_engine`` is a hard block of 592.43 x 296.19 um on ASAP7 with 75 SRAM
-macros inside (run ``top-r7``). The SoC carries one. These notes say what the
+``crop_engine`` is a hard block of 592.38 x 296.19 um on ASAP7 with 75 SRAM
+macros inside (run ``top-r9``). The SoC carries one. These notes say what the
 chip team must provide and observe around it. The ports, registers, formats and rules are
 defined in "Crop engine interface", and the design in "Crop engine
 specification".
@@ -152,50 +152,59 @@ Routing and power
   static drop budget of 3% on each rail is spent inside the block, 1.5% in the
   top grid and 1.5% in the partitions, and assumes an ideal supply at the M9
   straps.
-- The power at the typical corner is about 600 mW. This is the plan's
-  estimate, which rests on a typical-only SRAM model. Neither the power nor the
-  static drop has been measured yet.
+- The power at the typical corner is 636.85 mW in the workload (run
+  ``top-s2``), with each slice at 137.5 mW and the dispatch partition at
+  77.5 mW from their own runs. It rests on a typical-only SRAM model, with each
+  256x64 macro counted at 3 mW and each 32x46 macro at 1 mW on top of its
+  Liberty power. The static drop is 1.44% in the top grid and at most 0.81%
+  inside a partition, 2.25% together.
 
 Hand-off views
 --------------
 
-The ``Makefile`` has no hand-off target yet. The views of the first revision
-lie in the build folder as the layout targets leave them, and the revised
-floorplan has none yet.
+``make handoff`` collects the views of the first revision under
+``build/handoff``, with ``SHA256SUMS`` over every file. It builds what is
+missing first.
 
 .. list-table:: Views of the first revision
    :header-rows: 1
 
    * - View
-     - File
-     - Made by
+     - File in ``build/handoff``
+     - Made from
    * - Layout, with the partitions' layouts merged in
+     - ``crop_engine.gds``
      - ``build/crop_engine/final.gds``
-     - ``make layout-crop_engine``
    * - Routed layout
-     - ``build/crop_engine/route/final.def``
-     - ``make route-crop_engine``
-   * - Routed netlist of the top
-     - ``build/crop_engine/route/final.v``
-     - ``make route-crop_engine``
-   * - Routed netlists of the partitions
-     - ``build/level_slice/route/final.v``,
-       ``build/dispatch_reorder/route/final.v``
-     - ``make layout``
+     - ``crop_engine.def``
+     - ``build/crop_engine/route/final.def``, after the top's ECO stage
+   * - Abstract of the block
+     - ``crop_engine.lef``
+     - the routed database, M1 to M9 obstructed where used
+   * - Timing models, slow, typical and fast corner
+     - ``crop_engine_slow.lib``, ``crop_engine_typical.lib``,
+       ``crop_engine_fast.lib``
+     - the routed database and its extraction, each corner in a session of
+       its own, from the functional constraints without their driving cells
+   * - Routed netlists of the top and of each partition
+     - ``crop_engine.v``, ``level_slice.v``, ``dispatch_reorder.v``
+     - the levels' route stages
    * - Parasitics of the top and of each partition
-     - ``build/crop_engine/timing/final.spef``,
-       ``build/LEVEL/timing/final.spef``
-     - ``make layout-crop_engine``, ``make layout``
+     - ``crop_engine.spef``, ``level_slice.spef``, ``dispatch_reorder.spef``
+     - the levels' timing stages
    * - Constraints, functional and scan shift
-     - ``constraints/crop_engine_func.sdc``,
-       ``constraints/crop_engine_shift.sdc``
+     - ``constraints/crop_engine_func.sdc``, ``crop_engine_shift.sdc``,
+       ``common.sdc``
      - kept in the repository
 
-The constraints source ``constraints/common.sdc`` and the SDC procedures of
-the sign-off command, which set the port delays from the mean clock arrival,
-so a flow that reads them elsewhere must provide those procedures. Two views
-are missing, the block's abstract LEF and its Liberty timing models. The
-partitions' own views (``build/LEVEL/views/``) serve only the top's layout.
+The constraints source ``common.sdc`` and the SDC procedures of the sign-off
+command, which set the port delays from the mean clock arrival, so a flow that
+reads them elsewhere must provide those procedures. The timing models count
+from the ``clk`` and ``lite_clk`` pins and carry the block's clock insertion
+as ``max_clock_tree_path`` arcs (484 ps slow, 381 ps typical, 321 ps fast at
+the smallest slew), so setup, hold and clock-to-output are large numbers at
+the pin; the SoC's clock tree balances the block by those arcs. The partitions'
+own views (``build/LEVEL/views/``) serve only the top's layout.
 
 Floorplan revisions
 -------------------

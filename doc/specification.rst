@@ -483,7 +483,7 @@ edges for the port registers.
      - 8,617 um2
      - 61.96 %
      - 5,822 um2
-     - 74.41 x 250.02 = 18,604 um2
+     - 74.36 x 250.02 = 18,591 um2 (74.41 um wide in ``dispatch-r4``)
      - 4,165 um2 (22 %)
      - ``dispatch-r4``
    * - ``crop_engine``
@@ -491,22 +491,23 @@ edges for the port registers.
      - 29,199 um2 and 2,154 um2
      - 15.5 % and 9.1 %
      -
-     - 592.43 x 296.19 = 175,473 um2
+     - 592.38 x 296.19 = 175,457 um2
      -
-     - ``top-r7``
+     - ``top-r7``, outline of ``top-r9``
 
 The slice has two thirds of its estimated cells, yet its outline is 1.5 %
 larger than the estimate. Its cells take 0.169 um2 each after the scan swap,
 not 0.154 um2, and the halos, the 10 um pin channels, the 2 um gaps between
 the macros of a column and the gaps between bank blocks take 24 % of the
-outline, where the plan left 9 %. The dispatch strip is 74.41 um wide, not
+outline, where the plan left 9 %. The dispatch strip is 74.36 um wide, not
 63 um. At 63 um the logic column beside its reorder groups would be too narrow
 for taps and its rows would be lost, so the strip is held at 250 um tall and
 its width follows from the utilization.
 
-The die is 592.43 x 296.19 um, 175,473 um2 with a ratio of 2.000 (run
-``top-r7``). Across, it holds 2 x 247.10 + 2 x 11.90 + 74.41 = 592.43 um, with
-no margin left at the east and west edges. Down, it holds a 1.08 um band under
+The die is 592.38 x 296.19 um, 175,457 um2 with a ratio of 2.000 (run
+``top-r9``). Across, it holds 1.92 + 247.10 + 9.98 + 247.10 + 11.90 + 74.36
+= 592.38 um: the west slice column stands 1.92 um from the west edge for the
+static drop, and the channel between the slice columns narrows by as much. Down, it holds a 1.08 um band under
 the south slices, two slices and the spine:
 1.08 + 2 x 118.80 + 57.51 = 296.19 um. The port registers sit in the spine and
 in the north-east pocket beside their pins, and the top's own cells take
@@ -614,9 +615,11 @@ edge.
 
 The plan estimated the slices at 245 x 118 um, the dispatch strip at
 63 x 250 um and the spine at about 50 um. As built, the slices are
-247.10 x 118.80 um (run ``slice-r4``), the dispatch strip is 74.41 x 250.02 um
-(run ``dispatch-r4``), the spine is 57.51 um high and every channel between
-partitions is 11.90 um wide (run ``top-r7``).
+247.10 x 118.80 um (run ``slice-r4``), the dispatch strip is 74.36 x 250.02 um
+(74.41 um in run ``dispatch-r4``, before the queue macros got a grid of their
+own), the spine is 57.51 um high, and the channels between partitions are
+9.98 um between the slice columns and 11.90 um beside the dispatch strip (run
+``top-r9``).
 
 - The spine runs east-west between the slice rows from the west ports to the
   dispatch partition. It is the top logic's own placement region, not a plain

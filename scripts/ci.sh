@@ -42,6 +42,7 @@ step flat_timing   make flat-timing
 step four_state    make four-state
 step scan_shift    make scan-shift
 step targets       make check-utilization check-vt-share check-floorplans check-port-budgets
+step handoff       make handoff
 for level in level_slice dispatch_reorder crop_engine; do
   step "floorplan_$level" make "check-floorplan-$level"
   step "early_$level"     make "early-$level"

@@ -33,9 +33,11 @@ RTL of `31a1e34`.
   floorplan (fill 357 ps, result stream 393 ps) met on this layout, the IR
   split (2.25% of 3%) and the top's eight scan chains shifted through the
   partitions' netlists.
+- **Hand-off:** `make handoff` collects the GDS, DEF, abstract LEF, Liberty
+  views at three corners, routed netlists, parasitics and constraints under
+  `build/handoff` with their checksums (see "Integration", Hand-off views).
 - **Open:** the revised floorplan and its change order (pins and wires only)
-  are not built; the top has no abstract LEF or timing model of its own, and
-  no make target collects the hand-off views yet. The DRC deck judges a sample
+  are not built. The DRC deck judges a sample
   of windows, and LVS traces metal to the cells' pins (ASAP7 has no device
   extraction); the SRAM views are typical only, so power, IR drop and macro
   paths are estimates.
@@ -52,7 +54,7 @@ RTL of `31a1e34`.
 | Starting utilization | 63% slice, 62% dispatch | 63.22%, 61.96% | `make check-utilization` |
 | Placed setup, slow corner | no worse than -36 ps | +22.4, +30.9, +44.5 ps | slice-p4-repair, dispatch floorplan record, top-p4 |
 | SLVT share | at most 32% of cells | 13.2%, 7.1%, 8.1% | `make check-vt-share` on the routed netlists of f7c97fc |
-| Die | 2:1, long side east-west | 592.43 x 296.19 um (175,473 um2) | top-r9 |
+| Die | 2:1, long side east-west | 592.38 x 296.19 um (175,457 um2) | top-r9 |
 | Channels between partitions | at most 12 um | 9.984 um between the slice columns, 11.904 um beside the dispatch partition | top-r9, `check_top_floorplan.py` |
 | M7 reservation | a third of the tracks | 3,096 of 9,256 tracks blocked | top-r9 |
 | Router violations | 0 | 0, 0, 0 | slice-r5, dispatch-r5, top-r9 |
@@ -70,7 +72,8 @@ The test command is `make ci` (it is what `.ci/run` runs). It checks the
 locked limits, runs the model tests and the testbench, its coverage and the
 mutants through sign-off at every level, builds all three levels at full size
 from synthesis to GDS, proves each final netlist equal to the RTL, and runs the flat timing, four-state, scan
-shift, floorplan, target and early sign-off checks. It ends with a line
+shift, floorplan, target and early sign-off checks, and collects the hand-off
+views. It ends with a line
 `N passed, N failed`.
 
 | Command | What it does |
@@ -80,6 +83,7 @@ shift, floorplan, target and early sign-off checks. It ends with a line
 | `make signoff` | Everything, then a whole `signoff` run on each level (partitions first) and the project's own checks |
 | `make bench` | The eleven testbench runs in Verilator |
 | `make model`, `make golden` | The Murphi models (outside CI) and the golden vectors of the reference model |
+| `make handoff` | The hand-off views of the first revision under `build/handoff` |
 | `make LEVEL-TARGET` | Single steps: `synth-LEVEL`, `layout-LEVEL`, `equiv-final-LEVEL`, `early-LEVEL`, `four-state-LEVEL`, `scan-shift-LEVEL`, `check-floorplan-LEVEL`, `flat-timing`, `check-targets` |
 
 `build/` holds every result and is never committed; a link to a cache folder
