@@ -12,11 +12,13 @@ def = "build/crop_engine_revb/route/final.def"
 gds = "build/crop_engine_revb/final.gds"
 
 # The change order starts from revision A's routed top and keeps its ports,
-# netlist, clock tree, cell places and outline: only pins and wires change.
+# netlist, clock tree, cell places, base layers and outline: only pins and
+# wires change, so revision B is a metal-only change that reuses revision A's
+# base masks.
 [frozen]
 start = "build/crop_engine/route/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "outline"]
-reason = "revision B moves the result stream's pins and routes their nets again; no cell is added, moved or resized"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "outline"]
+reason = "revision B moves the result stream's pins and routes their nets again; no cell, filler or tap is added, moved or resized (metal only)"
 
 [[mode]]
 name = "func"
