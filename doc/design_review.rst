@@ -1,15 +1,15 @@
 Design review
 =============
 
-The architecture was reviewed before any design work by engineers who had no
-part in it and who had only the requirements and the architecture plan. They
-worked concrete cases through it and kept only the faults that they could show.
-The first review found rows 1 to 11. A second review of the fixed
-architecture found rows 12 to 16, which "Crop engine interface" settles. The
-review also rechecked the revised floorplan's port budgets, the tile banking
-and bank addressing, the 512-beat fill, the 138-bit queue entry, the reorder
-slot sizing, the SRAM derate and the latency count, and found nothing against
-them.
+What was reviewed: the architecture plan, before any design work, against
+the requirements. The inputs were the requirements and the architecture plan
+only, with no RTL, model or layout. Each finding is a concrete case worked
+through the plan, and a finding was kept only where the case shows the fault.
+A first round gave rows 1 to 11. A second round, on the fixed architecture,
+gave rows 12 to 16, which "Crop engine interface" settles. The second round
+also rechecked the revised floorplan's port budgets, the tile banking and bank
+addressing, the 512-beat fill, the 138-bit queue entry, the reorder slot
+sizing, the SRAM derate and the latency count, and found no fault in them.
 
 The last column says whether the fix is shown to hold in the design, by which
 test or run, and with what result. The testbench results are those of its

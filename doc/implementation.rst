@@ -17,6 +17,14 @@ Paths through the SRAM macros rest on a typical-only SRAM model, so every
 figure that includes them is an estimate. The partitions' views, and with them
 every top-level path into or out of a partition, rest on the same model.
 
+The build needs the machine's ``signoff`` command (the project's sign-off),
+the tools named in the tools' own notes (synthesis, the router, the simulator
+and the equivalence checker), and these open tools, each read where it is
+installed: OpenROAD (pictures, flat timing reads), KLayout (GDS), Verilator
+(testbench), Yosys (cell models for the scan and reset simulations), Python
+3.11 with pytest and numpy, Debian's ``rumur`` for ``make model``, and the
+ASAP7 platform of OpenROAD-flow-scripts at ``$FLOW_HOME``.
+
 Synthesis
 ---------
 
