@@ -35,6 +35,11 @@ Revisions
 
 The RTL, the netlist and the partitions are the same in both revisions, and
 both are constrained by the same SDC, which carries the revised budgets.
+Revision B is a metal-only change of revision A: the same cells, fillers and
+taps stand in the same places, so only metal and via masks differ and the
+base masks serve both. Sign-off's ``frozen`` check of revision B keeps
+``base_layers`` with the ports, netlist, clock tree, placement and outline
+(run ``topb-f1`` in "crop_engine revision B").
 
 Pins by edge
 ------------

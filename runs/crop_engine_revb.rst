@@ -73,6 +73,24 @@ ports, netlist, clock tree, cell places and outline of revision A
 0 cells added, removed, resized or moved and 313 nets routed again (the 165
 moved ports' nets and those that the added strap pair met).
 
+Revision B is a metal-only change: the same cells, fillers and taps stand in
+the same places, so the SoC can reuse revision A's base masks and change only
+metal and via masks. Since ``dac880e`` the ``frozen`` check also keeps
+``base_layers``. On the signed layout (the GDS of ``topb-s2`` and
+``release-1``), ``signoff run signoff/crop_engine_revb.toml --only frozen -j 2
+--out build/extra/frozen_revb`` (run ``topb-f1``) passed 6 of 6 items in 64 s:
+
+.. code-block:: text
+
+    PASS  frozen       6 of 6 items passed, 64 s
+            pass ports: 0 changes
+            pass netlist: 0 changes
+            pass clock_tree: 0 changes
+            pass placement: 0 changes
+            pass base_layers: 0 changes
+            pass outline: 0 changes
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=313
+
 Runs
 ----
 
