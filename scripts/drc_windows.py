@@ -6,8 +6,11 @@ that its deck judged in its drc folder (windowN.gds), with the deck's log. This
 script names each clip by the boxes of its layers, and counts
 the distinct windows over the given run folders against the die's windows.
 A folder without clips, or a window whose log does not end with the deck's
-finish line, fails.
+finish line, fails. With --near, it also lists the drawn windows that reach
+into a given box of the die, each at the median of its layers' edges, which
+stands for the window since most layers are clipped to it.
 """
+import statistics
 import argparse
 import sys
 from pathlib import Path
@@ -48,8 +51,17 @@ def window_boxes(folder):
 def main():
     parser = argparse.ArgumentParser(description="Distinct DRC windows over several sign-off runs.")
     parser.add_argument("--windows", type=int, required=True, help="the die's number of windows")
+    parser.add_argument("--near", action="append", default=[], metavar="X0,Y0,X1,Y1",
+                        help="list the drawn windows that reach into this box (um); may be repeated")
     parser.add_argument("runs", nargs="+", help="sign-off output folders")
     args = parser.parse_args()
+    regions = []
+    for text in args.near:
+        values = [float(value) for value in text.split(",")]
+        if len(values) != 4 or values[0] >= values[2] or values[1] >= values[3]:
+            print(f"FAIL --near {text} is not a box X0,Y0,X1,Y1")
+            return 1
+        regions.append(values)
 
     seen = set()
     for folder in args.runs:
@@ -63,6 +75,16 @@ def main():
         print(f"{folder}: {len(boxes)} windows, {len(new)} not drawn before")
     share = 100.0 * len(seen) / args.windows
     print(f"distinct windows: {len(seen)} of {args.windows} ({share:.1f} %)")
+    for region in regions:
+        x0, y0, x1, y1 = region
+        hits = []
+        for signature in seen:
+            box = [statistics.median(shape[2 + k] for shape in signature) for k in range(4)]
+            if box[0] < x1 and box[2] > x0 and box[1] < y1 and box[3] > y0:
+                hits.append(box)
+        print(f"near {x0:g},{y0:g},{x1:g},{y1:g}: {len(hits)} windows drawn")
+        for box in sorted(hits):
+            print(f"  window at {box[0]:.2f},{box[1]:.2f} to {box[2]:.2f},{box[3]:.2f} um")
     return 0
 
 
