@@ -206,4 +206,8 @@ module slice_sample_generator
     take && active && !held_in_box |-> $past(take, SAMPLES_PER_BOX));
   // verilator lint_on TICKCOUNT
 
+  // The bin column holds through a bin and moves only after its last sample, the one sample that reads row_end
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    !(issue && sample_last) |=> $stable(bin_column));
+
 endmodule
