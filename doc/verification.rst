@@ -503,6 +503,8 @@ Checks in every run
   ``fill_ready`` falls.
 - At the end of each part the counters, ``BUFFER_STATE``, ``BUFFER_ORIGIN`` and
   ``STATUS`` equal the model, and no packet is outstanding.
+- The assertions of the RTL are on in every run, and a failed one stops the
+  run and fails it.
 
 A run passes when its last line is ``BENCH PASS``. A watchdog ends it after
 60,000 cycles (120,000 for ``fill_during_crop``, 80,000 for ``registers`` and
@@ -556,12 +558,14 @@ machine. The review rows are those of "Design review".
    * - ``core_reset``
      - ``rst_n`` alone at beat 300 of a tile with crops running, and in the
        middle of a packet, each followed by a tile and a box offered in the
-       first cycle after it. The held fill and its reset, one-cycle ``rst_n``
-       pulses, pulses while a box of each level is sampled (each followed by
-       a whole box on that slice), and random ``res_tready`` around three
+       first cycle after it. The held fill and its reset. One-cycle ``rst_n``
+       pulses 0 to 15 cycles after a box is taken, and three while a box of
+       each level is sampled, each followed by a tile, a box and a register
+       read offered in the first cycle after it (after those during sampling,
+       also a whole box on the idle slice). Random ``res_tready`` around three
        resets.
      - 5, 10, 15, 16
-     - 45,751
+     - 49,857
      - 2.1
    * - ``lite_reset``
      - ``lite_rst_n`` alone in mid-traffic, with a read and a write offered
@@ -631,12 +635,71 @@ request queue. Every such box left after exactly 228 cycles.
 
 All twelve runs pass and take 16.4 s together while another job shared the
 machine (13.5 s on a quieter machine before the bin sums below a half were
-added). Before ``binding`` was added, the eleven runs took 8.4 s. Sign-off's
+added). With every one-cycle reset in ``core_reset`` (49,857 cycles against
+45,751 before), the twelve runs took 14.6 s together, as did the bench before
+that change in the next run on the same machine, and ``core_reset`` took 2.1
+to 2.6 s in repeated runs against 1.9 to 2.4 s before. Before ``binding`` was
+added, the eleven runs took 8.4 s. Sign-off's
 bench check passes at all three levels, with ``rtl_simulation_s`` from 15.4
 to 19.8 s in its own build while other runs shared the machine, under the
 40 s allowed.
 ``workload`` gives ``cycles_per_box`` = 49.00 and ``first_result_latency`` =
 228 cycles.
+
+Core resets and the slice's latency assertion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``level_slice`` asserts that a box command that reaches an idle slice (no box
+running and room in the result FIFO) makes its first macro read exactly five
+cycles later. A core reset clears the slice, as "Resets" in the interface
+specification requires, so a box that is still in the slice's setup stages is
+discarded and owes no read. The assertion therefore holds a box to its read
+only when the slice's ``rst_n`` is high in the cycle of the command and in each
+of the five cycles up to the read, the last through its disable condition. The
+first command that arrives after the reset ends is checked again in full. Like
+every assertion of the RTL, it is judged only after a first reset, because the
+flops start at random.
+
+The slices see the top's synchronized reset, two flops behind the ``rst_n``
+pin, so a one-cycle pulse at the pin reaches every slice as a one-cycle pulse
+two cycles later. A box taken on an idle engine reaches slice 0 as a command
+nine cycles after the descriptor. In ``core_reset`` with seed 1, pulses 7 to 10
+of the first loop are sampled at the pin 8 to 11 cycles after their box is
+taken, so they reach the slice one to four cycles after its command. In pulse
+7 the box is taken at cycle 16489, ``rst_n`` is sampled low at the pin at 16497,
+the command is at the slice at 16498 and the slice's ``rst_n`` is low at 16499.
+The command register is cleared before the extents are loaded, and the read
+that an undisturbed box would make at 16503 never comes. In pulse 10 the first
+sample point is issued at 19078, the cycle in which the reset acts, and the
+read-enable register is cleared, so no read comes at 19079.
+
+Without the terms on ``rst_n`` between the command and the read, the
+assertion fires at exactly these reads (16503, 17361, 18219 and 19079 in this
+run). A simulation that printed the slice's signals at every edge and
+evaluated both forms showed the form without those terms failing at these four
+cycles and the form in the RTL holding at every edge, and the RTL's own
+assertion stayed silent. The terms have stood in the assertion since
+``1fe384a``, which also held four of the pulses back behind a plusarg that
+only a run by hand set; that plusarg is gone. ``core_reset`` runs all sixteen pulses with the
+assertions on, and no plusarg narrows it. Every one-cycle pulse is followed by
+a tile, a box inside it and a read of ``THRESHOLD0``. The tile and the box are
+offered from the edge at which the outputs are held low, so both are on their
+ports in the first cycle after the reset ends. In every pulse the box was
+taken 4 cycles after ``rst_n`` rose at the pin, and the register kept its
+value.
+
+The assertion was seen to fail once on a scratch copy of
+``slice_box_setup.sv`` in which the pending command is loaded one cycle late,
+so that a box on an idle slice makes its first read six cycles after its
+command. The bench was built in a scratch folder with the Verilator command of
+``make bench-build``, the copy taking the place of the file, and run with
+``Vcrop_engine_tb +test=workload +seed=1 +verilator+rand+reset+2
++period_ns=0.714``. The first level-0 box, taken at cycle 2181, reached the
+slice at 2190, and the run stopped at 2195, where the read was due:
+
+::
+
+    [1567000] %Error: level_slice.sv:253: Assertion failed in crop_engine_tb.dut.u_slice0: 'assert' failed.
 
 Cases from the model checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -898,6 +961,13 @@ ones were drawn again.
      - 0
      - 1
      - ``build/mut_top_seed3``, ``42b8ebc``
+   * - 2
+     - ``crop_engine``
+     - 93.3 % (28)
+     - 95 % (19)
+     - 3
+     - 0
+     - ``build/h_mut/mut_crop_engine_seed2``, ``e2b497c``
 
 The first six rows ran the bench of ``df06f57``, on which the second draw
 at the top missed the bar of 85 %. The later rows repeat a
@@ -907,8 +977,8 @@ default draw on ``d44743b``, ``binding`` failed with the first beat of a box
 on buffer 5 (tag bit 8 inverted in the match) and of a box on buffer 3 (the
 request compare of buffer 3 stuck, while the fill request of buffer 2 waited)
 leaving 232 cycles after the descriptor, where 228 are required. Every draw's
-survivors are in the table below or under "Open points", except those
-answered by the tests listed after it.
+survivors are in the table below, except those answered by the tests listed
+after it. No survivor is left without a reason.
 Mutants that survived led to these parts of the bench:
 
 - Areas on both sides of each threshold with odd sides, for a bit of the area
@@ -1025,22 +1095,56 @@ The survivors and why no test within the specification catches them:
        before one. The results are the same in every run, and so is the
        workload's timing (9,517 cycles, as without the mutant). The
        specification gives no timing while the results wait for room.
+   * - ``crop_engine`` (2)
+     - ``row_odd`` stuck at 1 in ``column_odd && row_odd`` in the update of
+       slice 3's bin column (``slice_sample_generator``)
+     - The mutant changes no output, in any slice and for any box. The bin
+       column then also steps after the second sample of each bin, so at the
+       last sample of bin b of a row it holds (2b + 1) mod 7 instead of b.
+       Only that last sample reads ``row_end``, for the end of the box, the
+       step of the bin row and the return of the position to the first
+       column. Because the number of bins is odd, (2b + 1) mod 7 is 6 exactly
+       when b is 6, and the counter is 0 at the start of every box. The row
+       therefore ends in the same cycle as without the mutant. The bin column
+       is not an output, and the level's scale and tile play no part.
 
-Open points
-~~~~~~~~~~~
 
-- In the top's second draw, ``row_odd`` stuck at 1 in ``column_odd && row_odd``
-  in the update of slice 3's bin column (``slice_sample_generator``) survives.
-  No run shows a difference with it, every level-3 packet and the workload's
-  timing (9,517 cycles) included, and why is not known. It stays open.
-- The slice's latency assertion (``level_slice.sv``, a box on an idle slice
-  reaches its first macro read five cycles after it arrives) fails when a
-  one-cycle ``rst_n`` pulse takes effect one to four cycles after a box
-  command reaches the slice, because the reset discards the box. The ports
-  behave as specified there, and the run passes with assertions off. The
-  pulses of ``core_reset`` that act 9 to 12 cycles after the box is taken
-  therefore run only with ``+short_reset_all`` (``make bench-core_reset
-  BENCH_ARGS=+short_reset_all``) until the assertion allows for a reset.
+The bin-column survivor of the top's second draw was repeated in a run of its
+own, ``signoff run signoff/crop_engine.toml --only mutants --seed 2 -j 3 --out
+build/h_mut/mut_crop_engine_seed2`` on ``e2b497c`` (646 s, 28 of 30 and 19 of
+20 caught, the same three survivors as before). Its
+``mutants/runs/16.log.cmd`` repeats ``binding`` with BENCH PASS after 97,183
+cycles. A scratch copy of the RTL with the same change on slice 3 alone, and
+the unmutated counter kept beside it, ran all twelve runs in Verilator (not
+kept in the repository). Slice 3 issued 47,292 samples (240 whole boxes). The
+two counters differ at 40,536 of them, and ``row_end`` differs at none of the
+11,822 last samples of a bin. Slice 3's sample points, weights and flags
+match the unmutated run in every cycle. In ``binding`` the mutated counter
+reaches 6 at the first sample of bin 3 of the first row (cycle 9545), returns
+to 0 after the second sample and reads 0 at the last, where the unmutated
+counter holds 3 and ``row_end`` is low in both.
+
+A k-induction proof in SymbiYosys of the sample generator against its mutant
+(on scratch copies of the module, with the clock gate of the box registers
+modelled as an enable, from a start of zeros with every input free; not kept
+in the repository) passed in under a second with three helper invariants: the
+other state is equal, both bin columns stay within 0 to 6 and the bin row does
+too while a box runs, and the mutated column equals twice the unmutated one
+plus ``row_odd``, modulo 7. The same miter without the helper invariants finds
+a mismatch within two cycles for a mutant of ``sample_last``, so the miter
+does compare the outputs. Sign-off replaces a mutant that its own proof shows
+to change no output, and keeps one as a survivor when that proof is still
+undecided after about a minute; its report does not say which happened here,
+and at the top's size the second is the likely one.
+
+The sample generator now asserts the property that the argument rests on: the
+bin column holds unless the last sample of a bin issues. On the scratch copy
+with the mutant on slice 3, ``workload`` fails on it at 2,197 ns (cycle 3077),
+at the third sample of slice 3's first box. The twelve runs pass on the
+unmutated design, and synthesis of ``level_slice`` gives a netlist identical
+byte for byte to the one before the assertion. The draw was not repeated with
+the assertion: mutant runs simulate a netlist that Yosys writes without
+assertions, so the mutant stays a survivor, with the reason above.
 
 Scan and reset simulations
 --------------------------
