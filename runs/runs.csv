@@ -83,3 +83,7 @@ release-1,dispatch_reorder,signoff,20.4,0,6.6,,0,6138,adfb717
 release-1,crop_engine,signoff,4.1,0,8.1,,0,6027,adfb717
 release-1,crop_engine_revb,signoff,2.3,0,8.2,,0,6027,adfb717
 topb-f1,crop_engine_revb,frozen,,,,,,,dac880e
+release-2,level_slice,signoff,15.6,0,6.8,,0,7918,9e3a0c0
+release-2,dispatch_reorder,signoff,20.4,0,6.6,,0,6138,9e3a0c0
+release-2,crop_engine,signoff,4.1,0,8.1,,0,6027,9e3a0c0
+release-2,crop_engine_revb,signoff,2.3,0,8.2,,0,6027,9e3a0c0

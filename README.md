@@ -13,19 +13,22 @@ macros), 75 macros in all.
 
 ## Status
 
-**Release 1.0** is commit `adfb717` (run release-1, record "Release 1.0" in
-`runs/`).
-This commit is the candidate for release 1.0.1, which changes no layout,
-logic or limit; its clean-checkout release run is recorded in `runs/` once
-made.
+**Release 1.0.1** is commit `9e3a0c0`: `make -j2 signoff
+SIGNOFF_FLAGS=--release` on a fresh clone of it, with `build/` empty, gave
+SIGNOFF PASS for both partitions and both revisions of the top, with every own
+check passing and every figure equal to release 1.0's (run release-2, record
+"Release 1.0.1" in `runs/`). It changes no layout, logic or limit of release
+1.0 (`adfb717`); later commits change records and documents only.
 
 - **Closed:** both revisions of the top (A: result stream on the east edge;
   B: on the north edge, a metal-only change order) and both partitions give
-  SIGNOFF PASS; RTL frozen at `31a1e34`; hand-off views of both revisions
+  SIGNOFF PASS; RTL logic frozen at `31a1e34` (one assertion added since,
+  every netlist the same); hand-off views of both revisions
   (`make handoff`, "Integration").
-- **Open:** the DRC deck samples windows ("DRC draws"); LVS traces metal to
-  the cells' pins (ASAP7 has no device extraction); the SRAM views are
-  typical only, so power, IR drop and macro paths are estimates.
+- **Open**, each for a reason outside the design: the DRC deck samples
+  windows ("DRC draws"); LVS traces metal to the cells' pins (ASAP7 has no
+  device extraction); the SRAM views are typical only, so power, IR drop and
+  macro paths are estimates.
 
 Figures below come from the runs named in the table; `runs/runs.csv` gives
 each run's commit.
@@ -59,7 +62,7 @@ Where a figure is the same for both revisions of the top, one value is given.
 | Change order (B) | at most 2% of 76,268 top and dispatch cells added or moved; clock tree frozen; slices untouched | 0 added, moved, resized or removed; 562 clock cells the same; 313 nets routed again | `make check-revb-changes`, topb-s2 (`frozen`) |
 | Equivalence, final netlist to RTL | proved | all three levels and revision B | `make equiv-final`, `make equiv-final-crop_engine_revb` |
 | Mutants caught, default draw | the limits' bars | slice 93%, dispatch 100%, top 100% (30 of 30) | slice-s6, dispatch-s4, topb-s2; draws at seeds 2 and 3 in "Verification" |
-| Sign-off | SIGNOFF PASS | PASS at every level and for revision B | slice-s6, dispatch-s4, top-s2, topb-s2 (slice-s7, dispatch-s5, clean-1) |
+| Sign-off | SIGNOFF PASS | PASS at every level and for revision B | slice-s6, dispatch-s4, top-s2, topb-s2 (slice-s7, dispatch-s5, clean-1, release-1, release-2) |
 
 ## Building and testing
 
