@@ -287,14 +287,24 @@ module dispatch_box_queue
 
   assign write_word = {{(WORD_BITS - DATA_BITS){1'b0}}, store_tag, store_fraction, store_whole};
 
+  // The macros' clock gate opens from registered state that covers every access:
+  // a store needs store_valid, and a read a grant, which needs a request, which
+  // needs a registered ready head (an issue) or a pending reload.
+  logic queue_clock_enable;
+
+  assign queue_clock_enable = store_valid | (head_ready != '0) | (reload_pending != '0);
+
   for (genvar m = 0; m < 3; m++) begin : g_macro
     sram_32x46 u_entries (
-      .clk        (clk),
-      .enable     (store_valid | read),
-      .write      (store_valid),
-      .address    (store_valid ? store_entry : read_entry),
-      .write_data (write_word[MACRO_BITS*m +: MACRO_BITS]),
-      .read_data  (read_word[MACRO_BITS*m +: MACRO_BITS])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .clock_enable (queue_clock_enable),
+      .enable       (store_valid | read),
+      .write        (store_valid),
+      .address      (store_valid ? store_entry : read_entry),
+      .write_data   (write_word[MACRO_BITS*m +: MACRO_BITS]),
+      .read_data    (read_word[MACRO_BITS*m +: MACRO_BITS])
     );
   end
 

@@ -18,6 +18,7 @@ module dispatch_release
   input  logic [LEVELS-1:0]  bank_ready,
   output logic [LEVELS-1:0]  bank_read,
   output logic [LEVELS-1:0]  bank_start,
+  output logic [LEVELS-1:0]  bank_reading,  // registered: a packet of this level is being read
 
   // SLOTS
   input  logic [LEVELS-1:0]  claim,
@@ -72,6 +73,7 @@ module dispatch_release
   for (genvar l = 0; l < LEVELS; l++) begin : g_bank
     assign bank_start[l] = start & !head_error & (head_level == 2'(l));
     assign bank_read[l] = bank_start[l] | (continue_read & (level == 2'(l)));
+    assign bank_reading[l] = active & (level == 2'(l));
   end
 
   always_ff @(posedge clk) begin

@@ -289,6 +289,7 @@ module dispatch_reorder
   logic [LEVELS*POS_BITS-1:0] word_data;
   logic [LEVELS-1:0]          bank_read;
   logic [LEVELS-1:0]          bank_start;
+  logic [LEVELS-1:0]          bank_reading;
   logic [LEVELS-1:0]          bank_ready;
   logic [LEVELS*POS_BITS-1:0] bank_data;
   logic [LEVELS-1:0]          landing_busy;
@@ -317,6 +318,7 @@ module dispatch_reorder
       .word_take  (word_take[k]),
       .read       (bank_read[k]),
       .start      (bank_start[k]),
+      .reading    (bank_reading[k]),
       .ready      (bank_ready[k]),
       .read_data  (bank_data[POS_BITS*k +: POS_BITS]),
       .busy       (bank_busy[k])
@@ -348,6 +350,7 @@ module dispatch_reorder
     .bank_ready     (bank_ready),
     .bank_read      (bank_read),
     .bank_start     (bank_start),
+    .bank_reading   (bank_reading),
     .claim          (claim),
     .slot_free      (slot_free),
     .error_released (error_released),

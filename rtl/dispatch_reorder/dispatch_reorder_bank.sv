@@ -14,6 +14,7 @@ module dispatch_reorder_bank
   // RELEASE
   input  logic                read,        // the release reads this bank this cycle
   input  logic                start,       // the read is a packet's first word
+  input  logic                reading,     // registered: the release is in a packet of this bank
   output logic                ready,       // a complete slot waits for release
   output logic [POS_BITS-1:0] read_data,   // registered beside the macros
 
@@ -70,16 +71,26 @@ module dispatch_reorder_bank
   end
 
   // MACROS
+  // The macros' clock gate opens from registered state that covers every access:
+  // a landing write needs a waiting word (word_valid), a packet's first read a
+  // complete slot (ready, start), and reads 2 to 49 the release's packet of this
+  // bank (reading), since the slot has left the complete count by then.
   logic [POS_BITS-1:0] macro_data;
+  logic                clock_enable;
+
+  assign clock_enable = word_valid | ready | reading;
 
   for (genvar m = 0; m < MACROS_PER_BANK; m++) begin : g_macro
     sram_256x64 u_words (
-      .clk        (clk),
-      .enable     (read | word_take),
-      .write      (word_take),
-      .address    (read ? read_address : write_address),
-      .write_data (word_data[64*m +: 64]),
-      .read_data  (macro_data[64*m +: 64])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .clock_enable (clock_enable),
+      .enable       (read | word_take),
+      .write        (word_take),
+      .address      (read ? read_address : write_address),
+      .write_data   (word_data[64*m +: 64]),
+      .read_data    (macro_data[64*m +: 64])
     );
   end
 
@@ -109,6 +120,7 @@ module dispatch_reorder_bank
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(read & word_take));
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) start |-> read && ready);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) read & !start |-> reading);
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(slot_complete & (complete == SLOT_COUNT_BITS'(SLOTS))));
 
 endmodule

@@ -158,13 +158,17 @@ module slice_tile_banks
         end
 
         for (genvar macro = 0; macro < MACROS_PER_BANK; macro++) begin : g_macro
+          // The gate opens with the enable register itself, in the cycles of its ce_in
           sram_256x64 u_sram (
-            .clk        (clk),
-            .enable     (enable),
-            .write      (write),
-            .address    (address),
-            .write_data (write_data[row][column][macro*MACRO_BITS +: MACRO_BITS]),
-            .read_data  (read_word[macro*MACRO_BITS +: MACRO_BITS])
+            .clk          (clk),
+            .rst_n        (rst_n),
+            .scan_en      (scan_en),
+            .clock_enable (enable),
+            .enable       (enable),
+            .write        (write),
+            .address      (address),
+            .write_data   (write_data[row][column][macro*MACRO_BITS +: MACRO_BITS]),
+            .read_data    (read_word[macro*MACRO_BITS +: MACRO_BITS])
           );
         end
 
