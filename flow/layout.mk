@@ -15,7 +15,7 @@ layout: $(addprefix layout-,$(LAYOUT_LEVELS))
 $(addprefix layout-,$(LAYOUT_LEVELS)): layout-%: build/%/final.gds build/%/timing/final.spef \
     build/%/place/placed.png build/%/place/congestion.png build/%/route/routed.png \
     build/%/views/slow.lib build/%/views/typical.lib build/%/views/fast.lib build/%/views/abstract.lef \
-    check-floorplan-%
+    build/%/macro_gates/SS.txt build/%/macro_gates/FF.txt check-floorplan-%
 
 $(addprefix place-,$(LAYOUT_LEVELS)): place-%: build/%/place/placed.def
 
@@ -32,6 +32,7 @@ $(addprefix check-floorplan-,$(LAYOUT_LEVELS)): check-floorplan-%: build/%/place
     floorplan/floorplan.odb power/power.odb taps/taps.odb scan/scan.odb scan/swapped.def \
     place/place.odb place/placed.def place/placed.png place/congestion.png cts/cts.odb groute/groute.odb \
     route/route.odb route/final.def route/final.v route/routed.png timing/final.spef final.gds \
+    macro_gates/SS.txt macro_gates/FF.txt \
     views/slow.lib views/typical.lib views/fast.lib views/abstract.lef))
 
 .SECONDEXPANSION:
@@ -78,6 +79,15 @@ build/%/route/route.odb build/%/route/final.def build/%/route/final.v &: build/%
 build/%/timing/final.spef: build/%/route/route.odb flow/scripts/timing.tcl flow/scripts/clocks.tcl
 	rm -f build/$*/timing/runtime.txt
 	$(call pnr_stage,$*,timing,timing)
+
+# The macros' clock gates at each corner, in a session of its own: enable slack,
+# clock arrival at gate and macro, and the gated wire to the macro pin
+build/%/macro_gates/SS.txt: build/%/route/route.odb build/%/timing/final.spef flow/scripts/macro_gates.tcl
+	$(call pnr_stage,$*,macro_gates,SS,CORNER=SS)
+
+build/%/macro_gates/FF.txt: build/%/route/route.odb build/%/timing/final.spef flow/scripts/macro_gates.tcl \
+    build/%/macro_gates/SS.txt
+	$(call pnr_stage,$*,macro_gates,FF,CORNER=FF)
 
 # GDS
 build/%/final.gds: build/%/route/final.def flow/stream.py

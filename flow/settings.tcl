@@ -68,6 +68,8 @@ set clock_max_skew 30
 # of hold and their outputs take about 240 ps, so the read paths gain what the
 # registered address and data paths into them can spare.
 set macro_clock_offset 50
+# The buffer between each macro's clock gate and its clock pin
+set macro_gate_buffer BUFx8_ASAP7_75t_L
 set macro_delay_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}   ;# slowest first
 
 # REPAIR

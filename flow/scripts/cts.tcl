@@ -6,16 +6,70 @@ set stage_dir $build/cts
 file mkdir $stage_dir
 
 # MACRO CLOCK PINS
-# The macros leave the clock net before the tree is built, so that the tree
-# balances the registers alone, and get a tree of their own after it.
+# Each macro is clocked through the clock gate of its wrapper. The gates (and
+# any macro on the clock net itself) leave the clock net before the tree is
+# built, so that the tree balances the registers alone, and get a tree of their
+# own after it. The arrival is aimed at the macro pins behind the gates.
 set clock_net [[$block findBTerm clk] getNet]
-set macro_pins {}
+
+# The loads of a gate's output, if they are all macro clock pins
+proc macro_gate_loads {inst} {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        return {}
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    set loads [$net getITerms]
+    set macros [lmap iterm $loads {
+        if {![[[$iterm getInst] getMaster] isBlock]} continue
+        set iterm
+    }]
+    if {[llength $macros] != [llength $loads] - 1} {
+        return {}
+    }
+    return $macros
+}
+
+set macro_sinks {}   ;# pins that leave the clock net: gates' clock pins and ungated macros
+set macro_pins {}    ;# the macros' clock pins, where the arrival is judged
+set macro_gates {}
 foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_sinks $iterm
         lappend macro_pins $iterm
-        $iterm disconnect
+    } elseif {[$iterm isInputSignal] && [set loads [macro_gate_loads $inst]] ne {}} {
+        lappend macro_sinks $iterm
+        lappend macro_gates $inst
+        lappend macro_pins {*}$loads
     }
 }
+foreach iterm $macro_sinks {
+    $iterm disconnect
+}
+
+# Each gate moves beside its macro's clock pin, and a clock buffer between them
+# drives the pin (25 fF, over twice the largest load in the gate's tables).
+proc sta_pin {iterm} {
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+foreach inst $macro_gates {
+    set loads [macro_gate_loads $inst]
+    set box [[lindex $loads 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set drive [insert_buffer -buffer_cell $macro_gate_buffer -load_pins [lmap iterm $loads {sta_pin $iterm}] \
+        -location [list [microns $x] [microns $y]] -buffer_name macro_clock_drive -net_name macro_clock_drive]
+    set_dont_touch [get_full_name $drive]
+}
+detailed_placement
+puts [format "cts: %d macro clock pins, %d of them behind %d clock gates" [llength $macro_pins] \
+    [expr {[llength $macro_pins] - [llength $macro_sinks] + [llength $macro_gates]}] [llength $macro_gates]]
 
 # TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
@@ -30,19 +84,15 @@ read_constraints
 # mean arrival to the offset ahead of the mean register at the slow corner.
 set slow [dict get $corner_names SS]
 
-proc sta_pin {iterm} {
-    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-
 proc macro_arrival {corner} {
     mean [lmap iterm $::macro_pins {clock_arrival [sta_pin $iterm] $corner}]
 }
 
 lassign [[[lindex [$clock_net getITerms] 0] getInst] getLocation] root_x root_y
-foreach iterm $macro_pins {
+foreach iterm $macro_sinks {
     $iterm connect $clock_net
 }
-set macro_root [insert_buffer -buffer_cell $clock_root_buffer -load_pins [lmap iterm $macro_pins {sta_pin $iterm}] \
+set macro_root [insert_buffer -buffer_cell $clock_root_buffer -load_pins [lmap iterm $macro_sinks {sta_pin $iterm}] \
     -location [list [microns $root_x] [microns $root_y]] -buffer_name macro_clock_root -net_name macro_clock]
 set macro_net [[[$block findInst [get_full_name $macro_root]] findITerm Y] getNet]
 clock_tree_synthesis -clk_nets [$macro_net getName] -root_buf $clock_root_buffer -buf_list $clock_buffers
