@@ -81,6 +81,76 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $boxes] cells on paths under the margins, $removed fill cells taken out"
 
+# HOLD BUFFERS ON LATE PATHS
+# Hold repair before routing leaves buffers on some scan input paths that now
+# have hold slack to spare and miss the setup margin. A chain's first register
+# lies where the stitching by location put it, often far from its scan_in pin,
+# and sign-off reads that long port net 9.7 ps slower than this stage does (the
+# path of scan_in[5], run top-s3), while the repair below does not take a hold
+# buffer out. On each scan input path under the setup margin, the hold buffer
+# of largest delay goes if the path's
+# worst hold slack through it, less that delay, keeps the hold margin (the
+# constraints as read here already hold the port hold margin back at the ports).
+# Their nets are routed again here.
+proc spare_hold_buffers {setup_margin keep} {
+    set names {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -slack_max $setup_margin] {
+        set start [get_property [get_property $path startpoint] full_name]
+        if {![string match scan_in* $start]} continue
+        set best {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq "" || ![string match hold* [get_full_name $cell]]} continue
+            if {[get_property $pin direction] ne "output"} continue
+            set name [get_full_name $cell]
+            set hold [find_timing_paths -path_delay min -through $pin]
+            if {[llength $hold] == 0} continue
+            set a_arrival {}
+            foreach hold_point [get_property [lindex $hold 0] points] {
+                set hold_pin [get_property $hold_point pin]
+                if {[get_full_name $hold_pin] eq "$name/A"} { set a_arrival [get_property $hold_point arrival] }
+                if {[get_full_name $hold_pin] eq "$name/Y"} { set y_arrival [get_property $hold_point arrival] }
+            }
+            if {$a_arrival eq ""} continue
+            set delay [expr {$y_arrival - $a_arrival}]
+            set spare [expr {[get_property [lindex $hold 0] slack] - $delay}]
+            if {$spare >= $keep && ($best eq "" || $delay > [lindex $best 1])} {
+                set best [list $name $delay $spare]
+            }
+        }
+        if {$best ne "" && [lindex $best 0] ni $names} {
+            lappend names [lindex $best 0]
+            puts [format "eco: hold buffer %s goes from a path at %.1f ps of setup, %.1f ps of hold left" \
+                [lindex $best 0] [get_property $path slack] [lindex $best 2]]
+        }
+    }
+    return $names
+}
+
+set spare [spare_hold_buffers $eco_setup_margin $hold_margin]
+if {[llength $spare] > 0} {
+    global_route -start_incremental
+    set net_names {}
+    foreach name $spare {
+        set inst [$block findInst $name]
+        lappend net_names [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+    }
+    remove_buffers {*}$spare
+    foreach net_name $net_names {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $stage_dir/drc_spare.rpt
+    extract_parasitics -for_timing -ext_model_file $rules
+    read_constraints
+}
+puts "eco: [llength $spare] hold buffers taken off late paths"
+worst_slacks "without them"
+
 # REPAIR
 # Rounds of setup and hold repair on extracted wires, each routed and
 # extracted again, as the make include of the router provides them.
@@ -97,9 +167,20 @@ if {![design_is_routed -verbose]} {
 
 # CHECKS
 drt::check_drc -output_file $stage_dir/drc_final.rpt
+# The router's rule check writes its markers under DRC. Other categories, such
+# as the congestion that an incremental global route notes before detailed
+# routing, are listed but judged by that check.
 set markers 0
+set checked 0
 foreach category [$block getMarkerCategories] {
-    incr markers [$category getMarkerCount]
+    puts "eco: marker category [$category getName]: [$category getMarkerCount]"
+    if {[$category getName] eq "DRC"} {
+        incr markers [$category getMarkerCount]
+        set checked 1
+    }
+}
+if {!$checked} {
+    error "eco: the rule check left no DRC category"
 }
 puts "eco: $markers markers"
 if {$markers > 0} {
