@@ -10,6 +10,11 @@ gave rows 12 to 16, which "Crop engine interface" settles. The second round
 also rechecked the revised floorplan's port budgets, the tile banking and bank
 addressing, the 512-beat fill, the 138-bit queue entry, the reorder slot
 sizing, the SRAM derate and the latency count, and found no fault in them.
+A third round, on the plan's power recovery for release 1.1, gave rows 17 to
+20. A fourth round reviewed the specification's new sections ("Clocking",
+"Macro clock gates", and "Power and IR drop") with the requirements and the
+plan as its only other inputs, and gave rows 21 to 30; it found no cycle in
+which the enable table lets ``ce_in`` be asserted with the gate closed.
 
 The last column says whether the fix is shown to hold in the design, by which
 test or run, and with what result. The testbench results are those of its
@@ -247,3 +252,142 @@ their run in the run table.
      - shown. ``core_reset`` cuts a packet after 14 beats, and the scoreboard
        checks the first-beat and error bits of ``res_tuser`` on every beat,
        including the first beat of the next packet.
+   * - 17
+     - A reorder bank's gate enabled by "a complete slot or a waiting landing
+       word" closes during its own packet: after the first read the slot has
+       left the complete count, so reads 2 to 49 (``active & room`` in the
+       release) get no macro edge and beats 2 to 49 repeat word 0.
+     - serious
+     - The enable also takes ``reading``, the release's registered ``active``
+       with its level equal to the bank's.
+     - wrapper assertion; scratch build without ``reading``; all bench runs
+     - shown. The committed RTL passes all twelve runs with the assertion on.
+       The scratch build without ``reading`` fails the assertion at 1,717 ns
+       of ``workload`` and 2,476 ns of ``random``.
+   * - 18
+     - Gates in the wrappers undo the macro clock offset: the tree stage takes
+       macro pins off ``clk`` for an early tree, finds none behind the gates,
+       and each macro lands a gate delay late, missing hold at its inputs.
+     - serious
+     - The gates' clock pins join the macros' early tree, and its target is
+       aimed at the macro pins through the gates. A trial tree first.
+     - trial tree of each partition; routed clock reports; sign-off hold
+     - shown. The first trial with the gates on the early tree put the macros
+       8 to 14 ps behind the registers at the slow corner (58 ps late), with
+       191 ps of slew, since a gate cannot drive the 25 fF clock pin. With
+       each gate on its macro's pin and a ``BUFx8`` after it, the routed
+       macros lead by 47.9 to 49.7 ps (slice) and 46.3 to 53.7 ps (dispatch)
+       at the slow corner and by 26.0 to 37.4 ps at the fast one; hold passes
+       in sign-off at both corners (runs ``slice-s9``, ``dispatch-s7``).
+   * - 19
+     - A leakage or drive stage on revision A spends revision B's margin on the
+       result paths (its pin move costs up to 7.4 ps, and its keep list
+       allows no resize).
+     - moderate
+     - Run such a stage only if a measured run misses the target, and keep
+       the port registers, buffers and logic of ``res_*``, ``fill_*`` and
+       ``desc_*`` out of it.
+     - sign-off power of ``top-s4`` and ``topb-s4``
+     - not needed. The macro gates alone give 456.06 mW (revision B
+       456.12 mW) against 480 mW, so no such stage was run.
+   * - 20
+     - A target of 510 mW leaves out the loaded buffer's idle time.
+     - moderate
+     - The target is 480 mW, a sign-off goal of both revisions.
+     - ``[[goal]]`` ``power_mw`` in both top configurations
+     - shown. Both pass the goal (``top-s4``, ``topb-s4``).
+   * - 21
+     - Hold at the macro inputs is aimed at the slow corner's mean only; at
+       the fast corner, with derates and the launching register's own skew,
+       the lead can fall below what the inputs need.
+     - serious
+     - Sign-off judges hold at every macro input at both corners with 5%
+       derates, and the flow repairs hold at both corners.
+     - routed clock reports at SS and FF; sign-off hold
+     - shown. The lead at the fast corner is 26.0 to 37.4 ps; sign-off hold
+       passes at FF in both partitions (+5.9 ps and +6.9 ps worst of all
+       endpoints, ``slice-s9``, ``dispatch-s7``) and in flat timing.
+   * - 22
+     - Revision B must be rebuilt on the release 1.1 revision A, with its
+       frozen start, clock comparison, change budget and equivalence against
+       that database.
+     - serious
+     - The change-order script runs on the new revision A database, and
+       revision B's configuration freezes against it.
+     - ``topb-s4``; ``make check-revb-changes``; equivalence of revision B
+     - shown. ``topb-s4`` passes ``frozen`` (6 of 6); the comparison counts 0
+       cells added or moved and 526 clock cells unchanged; revision B's
+       netlist is proved equal to the RTL.
+   * - 23
+     - Timing at the gate enables is not stated; the reorder gate's
+       ``reading`` comes from the release's registers across the strip.
+     - moderate
+     - Each partition reports its gates' enable slack at both corners.
+     - ``build/LEVEL/macro_gates/SS.txt`` and ``FF.txt``; sign-off slack
+     - shown. Worst enable setup 98.5 ps (dispatch, SS) and 159.3 ps (slice,
+       SS); worst enable hold 126.0 ps (slice, FF).
+   * - 24
+     - The enable table does not name every access: illegal boxes, slice
+       fills, the packet boundary, the queue's request kinds.
+     - moderate
+     - The specification lists each access and its term ("Macro clock
+       gates").
+     - scratch builds that drop one term each; bench runs ``illegal``,
+       ``fill_during_crop``, ``backpressure``, ``binding``
+     - shown. Each dropped term fails the wrapper assertion: ``word_valid``,
+       ``ready``, ``store_valid`` and ``head_ready`` in all twelve runs,
+       ``reload_pending`` in four (``fill_during_crop``, ``registers``,
+       ``pool``, ``binding``). No cover property per term was added.
+   * - 25
+     - A missed edge returns the previous word, not X; the assertion must
+       sample the ungated clock; netlists do not carry it; capture may break
+       a superset.
+     - moderate
+     - The assertion samples ``clk``; netlists rest on equivalence; capture is
+       stated as a test state.
+     - equivalence of every final netlist; gate simulation
+     - shown for the RTL and by equivalence for the netlists. Capture is not
+       simulated.
+   * - 26
+     - The static IR drop uses the workload's power, so the gated macros'
+       current no longer stands for all macros active.
+     - moderate
+     - The fixed allowance still counts every macro as active (3 mW and
+       1 mW), as the requirements state. Release 1.0.1, with every macro
+       clocked every cycle on the same grid, dropped 0.81%, 0.66% and 1.44%.
+     - sign-off ``ir``
+     - open in part. Release 1.1 drops 0.56%, 0.45% and 1.30%; no run with
+       every macro clocked at release 1.1 was made.
+   * - 27
+     - The accounting does not show that 480 mW is reachable; the gated nets'
+       activity and the fill-during-crop case are not stated.
+     - moderate
+     - Measured figures per level and group in the run record "Power
+       recovery"; the gated nets take their toggles from the simulation.
+     - sign-off power of all levels
+     - shown for the workload: 97.67, 56.29 and 456.06 mW. The power of
+       ``fill_during_crop`` was not measured.
+   * - 28
+     - The clock figures in the specification are release 1.0.1's and the
+       slow corner's only; the views' insertion delay is not defined.
+     - minor
+     - Figures of release 1.1 at both corners; the views give the registers'
+       insertion.
+     - routed clock reports; flat timing
+     - shown. "Clocking" gives both; flat timing passes in both revisions.
+   * - 29
+     - Register-group gates have no rule; gate placement has no limit.
+     - minor
+     - The breakdown lists the groups clocked without a load change
+       (2.4 mW for the block); the gate report gives the gated wire.
+     - run record "Power breakdown of release 1.0.1"; gate reports
+     - open for the register groups (not gated in release 1.1); shown for
+       placement (gated wire at most 31 um, macro pin slew at most 49 ps).
+   * - 30
+     - Scan does not observe the gate enables; the one-cycle release decision
+       gains fanout.
+     - minor
+     - Stated under "Test and scan"; sign-off setup covers the decision path.
+     - sign-off slack
+     - open for test coverage (no memory test); shown for timing (dispatch
+       setup +29.8 ps, ``dispatch-s7``).

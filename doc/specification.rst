@@ -245,9 +245,10 @@ Clocking
 - The ``clk`` trunk runs along the spine to each partition's clock pin and to
   the top's register groups. Top registers that talk to a partition are
   balanced to that partition's internal insertion delay, read from its timing
-  view. After routing (run ``top-r7``) the top's registers see ``clk`` at
-  438 ps at the slow corner, the partitions' registers 7.6 to 14.6 ps later,
-  and the ``lite_clk`` registers 5.5 ps earlier.
+  view. After routing (run ``top-r11``, release 1.1) the top's registers see
+  ``clk`` at 480.1 ps at the slow corner, the partitions' registers 3.2 to
+  13.7 ps later, and the ``lite_clk`` registers 8.6 ps earlier (release 1.0.1,
+  run ``top-r7``: 438 ps, 7.6 to 14.6 ps later, 5.5 ps earlier).
 - Inside each slice the macros are clocked about 50 ps ahead of the slice's
   flops by a designed clock offset. A macro input needs 50 ps of hold, and
   about 1,200 macro inputs in a slice (74 inputs on each of 16 macros) are
@@ -256,11 +257,117 @@ Clocking
   registered address and data paths into the macros can afford the 50 ps of
   setup that they lose, and the read path, which starts at the macro's clock,
   gains it. The dispatch partition clocks its macros early in the same way.
-  After routing the macros lead the registers by 46.7 to 51.7 ps in the slice
-  (run ``slice-r4``) and by 53.0 to 58.5 ps in the dispatch partition (run
-  ``dispatch-r4``) at the slow corner.
+  From release 1.1 the offset is aimed at the macro pins through their clock
+  gates (below). After routing the macros lead the registers by 47.9 to
+  49.7 ps in the slice (run ``slice-r6``) and by 46.3 to 53.7 ps in the
+  dispatch partition (run ``dispatch-r6``) at the slow corner, and by 26.0 to
+  30.3 ps and 27.8 to 37.4 ps at the fast corner, where the fast views of the
+  registers and buffers shrink more than the delay stages do (release 1.0.1,
+  runs ``slice-r4`` and ``dispatch-r4``: 46.7 to 51.7 and 53.0 to 58.5 ps at
+  the slow corner). Hold at the macro inputs is judged by sign-off at both
+  corners with 5% derates, and the flow's hold repair buffers the inputs that
+  need it.
 - In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are held
   at 1, and the functional ports carry no budget.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+From release 1.1 every SRAM wrapper (``sram_256x64``, ``sram_32x46``) holds a
+clock gate, ``u_gate`` (``clock_gate``: the kit's integrated clock gate with
+its test enable on ``scan_en``), between ``clk`` and its macro's clock pin: 16
+in each slice and 11 in the dispatch partition, 75 in all. A macro's Liberty
+view charges its clock-pin energy on every clock edge, whether ``ce_in`` is
+asserted or not, so an idle macro costs as much as a busy one; the gate passes
+an edge only in cycles in which its enable is high. The gate's enable
+(``clock_enable`` at the wrapper) comes from registers, so that no gate adds
+logic to the one-cycle decisions that drive ``ce_in``, and it is asserted in
+every cycle in which ``ce_in`` is:
+
+.. list-table:: Macro clock gate enables
+   :header-rows: 1
+
+   * - Macros
+     - ``ce_in``
+     - Gate enable
+     - Why the gate is open whenever ``ce_in`` is
+   * - Slice tile banks (two per bank, 16 in all)
+     - the bank's ``enable`` register
+     - the same register
+     - They are one signal.
+   * - Dispatch reorder bank of a level (two per bank, 8 in all)
+     - ``read | word_take``
+     - ``word_valid | ready | reading``
+     - ``word_take`` needs ``word_valid`` (the landing buffer's registered count
+       is not zero). A packet's first read (``bank_start``) needs the release's
+       head to be ready, which for a box of this level is the bank's registered
+       ``ready`` (a complete slot). Reads 2 to 49 (``active & room`` in the
+       release) need the release's registered ``active`` with its registered
+       ``level`` equal to the bank's, which is ``reading``. After the first read
+       the slot has left the complete count, so ``ready`` alone would close the
+       gate during the bank's own packet.
+   * - Dispatch box queue (3 in all)
+     - ``store_valid | read``
+     - ``store_valid`` or any ``head_ready`` or any ``reload_pending``
+     - ``read`` is a grant of the port, which needs a request: an issue, which
+       needs the level's registered ``head_ready``, or a registered
+       ``reload_pending``. A stored box whose head is not ready cannot be read,
+       so the gate stays closed for it.
+
+- Each wrapper asserts that its gate is open (``clock_enable`` or ``scan_en``)
+  in every cycle in which ``ce_in`` is asserted. A scratch build whose reorder
+  gate lacks its ``reading`` term fails that assertion in the workload run.
+- The one-cycle release decision and the box queue's arbiter are unchanged;
+  the gate enables are formed beside them from their registered inputs.
+- A gated macro holds ``rd_out``. Every register that takes a macro's read data
+  loads only in the cycle after a read (the slice's capture registers from its
+  read pipeline, the reorder bank's read register and the box queue's fetch
+  register from their ``read_pending``), so a held word is never taken as new.
+- The gate latches its enable while its clock is low, so the enable must settle
+  before the gate's rising clock edge, which comes early (below): the enable
+  paths are registers and a few gates of logic.
+- In ``shift`` the gates are open through their test enable, so the macros see
+  the scan clock as before. In capture they follow their enables.
+- Clock tree: the gates' clock pins, not the macros', leave ``clk`` before the
+  register tree is built, and get the macros' own tree from a root beside the
+  register tree's root. Each gate is moved onto its macro's clock pin, and a
+  ``BUFx8`` between them drives the pin, whose 25 fF are over twice the largest
+  load in the gate's tables; a trial tree without the move and the buffer put
+  the macros 58 ps late, with 191 ps of slew. Delay stages ahead of the root
+  bring the mean arrival at the macro pins, through the gates, to 50 ps ahead
+  of the mean register at the slow corner, as before. The gates' clock pins
+  then sit 70 to 115 ps earlier still (at 78 to 117 ps at the slow corner in
+  the slice, 101 to 110 ps in the dispatch partition), and the gated wire is
+  at most 31 um. Each
+  partition's report of its gates (``build/LEVEL/macro_gates/SS.txt`` and
+  ``FF.txt``) gives, for every gate, the enable's setup and hold slack, the
+  arrival at gate and macro, and the gated wire's length, capacitance and
+  slew; the run record "Power recovery" quotes them.
+- Access kinds behind the table: a slice bank's ``enable`` register is set by a
+  tile read or by a fill beat into that tile, so fills are covered by the same
+  register. An illegal box asserts no bank read (``bank_start`` excludes the
+  error entries), so its release needs no edge. A packet's first read needs
+  the bank's ``ready``, the same register that the one-cycle decision reads as
+  its head's complete slot; ``active`` and ``level`` are loaded with that
+  first read, so reads 2 to 49, and a next packet's first read of another
+  bank in the following cycle, each have their own term. The box queue's port
+  has two kinds of request, an issue (``head_ready``) and a reload of a
+  refused box (``reload_pending``); a store has ``store_valid``. Scratch
+  builds that drop one term each fail the wrapper assertion: without
+  ``word_valid``, ``ready``, ``store_valid`` or ``head_ready`` in all twelve
+  bench runs, without ``reading`` in the workload run, without
+  ``reload_pending`` in ``fill_during_crop``, ``registers``, ``pool`` and
+  ``binding``.
+- The assertion samples the ungated ``clk``. It is in the RTL only: the
+  netlists keep the property through their proved equivalence with the RTL.
+  In capture, with state loaded by scan, a macro may see ``ce_in`` without an
+  edge; that is a test state and no function depends on it.
+- The timing views of a partition give the insertion delay of its registers,
+  as before; the gates and macros lie inside and do not move it. The top's
+  flat timing across the hierarchy judges the boundary at both corners.
+- Scan does not observe a gate's enable other than through its macro, which is
+  a black box to test, and the block has no memory test of its own: a stuck
+  gate enable is a gap in test coverage (see "Test and scan").
 
 Budgets
 -------
@@ -565,24 +672,58 @@ no rule marker.
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-.. list-table:: Power at the typical corner (estimate)
+Power is judged at the typical corner over the whole workload run of the
+testbench (9,516 cycles), with each partition counted by the run of
+``u_slice0`` or ``u_dispatch`` in the top's bench. Every macro counts a fixed
+3 mW (``fakeram_256x64``) or 1 mW (``fakeram_32x46``) on top of its Liberty
+power, which is 219 mW of the block whatever the macros do. The SRAM views are
+typical only, so every figure is an estimate.
+
+.. list-table:: Whole-block power at TT on the workload (estimate)
    :header-rows: 1
 
    * - Part
-     - Power
-   * - 72 ``fakeram_256x64`` at 3 mW
-     - 216 mW
-   * - 3 ``fakeram_32x46`` at 1 mW
-     - 3 mW
-   * - Logic and clock trees
-     - about 380 mW
+     - Release 1.0.1
+     - Target, release 1.1
+   * - 75 macros, fixed allowance
+     - 219 mW
+     - 219 mW (cannot be recovered)
+   * - 75 macros, Liberty part (clock-pin energy on every edge)
+     - 293.4 mW
+     - in gated cycles only
+   * - Logic, registers and clock trees of all levels
+     - 124.5 mW
+     - unchanged or less
    * - Total
-     - about 600 mW
+     - 636.85 mW
+     - at most 480 mW
 
-Every macro counts as active at that power on top of its Liberty power. The
-power and the static drop have not been measured yet: no level has a recorded
-sign-off run with the workload's activity, so the table stays an estimate. The
-static drop of 3% on each rail is shared between the levels, because their
+Release 1.0.1's figures are those of its sign-off runs (run record "Power
+breakdown of release 1.0.1", which splits them by part, macro group and
+register unit). Macros are most of the power: 110.6 of 137.5 mW in a slice and
+70.1 of 77.5 mW in the dispatch partition. Release 1.1 recovers the macros'
+idle clock-pin energy with the macro clock gates (see "Clocking", "Macro clock
+gates"): a slice's unused tile buffer does not work during the workload, and
+the banks of the loaded one, and the dispatch partition's macros, are idle in
+many cycles. The plan:
+
+- Macro clock gates, one in each SRAM wrapper, enabled from registered state
+  that covers ``ce_in`` (see "Clocking").
+- Register groups that the breakdown shows clocked every cycle without a load
+  change get a clock gate where the group is large enough to pay for it.
+- A leakage or drive stage only if a measured run misses the target. Such a
+  stage works on the routed database and leaves out the port registers, port
+  buffers and logic of ``res_*``, ``fill_*`` and ``desc_*``, since revision B's
+  pin move costs up to 7.4 ps on those paths and its frozen keep list allows no
+  resize there; it is accepted only when revision B's port budgets pass.
+- Function and cycle timing at the ports do not change: the testbench passes
+  as it stands, with the 228-cycle idle latency and 49.0 cycles per box.
+
+Both revisions of the top carry the goal ``power_mw`` at most 480 in their
+sign-off configurations. The figures that release 1.1 reached are in its run
+record ("Power recovery").
+
+The static drop of 3% on each rail is shared between the levels, because their
 drops add. Each partition may drop 1.5% from its M6 pins, and the top grid
 1.5% from its M9 straps. Inside a partition the grid has M1 and M2
 rails and M5 and M6 straps, and the M5 straps over the macros reach their M4
@@ -663,6 +804,9 @@ own), the spine is 57.51 um high, and the channels between partitions are
 Test and scan
 -------------
 
+- The 75 macro clock gates are open in ``shift`` through their test enable
+  (``scan_en``); in capture they follow their enables. Their enables are seen
+  only through the macros, so a stuck enable is not covered by scan.
 - Full scan with muxed-D scan flops. The ASAP7 scan flop (SDFH) has only a QN
   output, so every chain inverts between flops, and the scan shift simulation
   accounts for it.
