@@ -54,6 +54,12 @@ gds = "build/dispatch_reorder/final.gds"
 report = "build/signoff_dispatch_reorder/report.json"
 lib = { slow = "build/crop_engine/partitions/dispatch_reorder_slow.lib", typical = "build/crop_engine/partitions/dispatch_reorder_typical.lib", fast = "build/crop_engine/partitions/dispatch_reorder_fast.lib" }
 
+# Whole-block power at TT on the workload, release 1.1 (an estimate on the
+# typical-only SRAM views); see the specification, "Budgets", "Power and IR drop"
+[[goal]]
+figure = "power_mw"
+max = 480
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

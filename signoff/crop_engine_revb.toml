@@ -93,6 +93,12 @@ max = 1525
 figure = "cells_moved"
 max = 1525
 
+# Whole-block power at TT on the workload, release 1.1 (an estimate on the
+# typical-only SRAM views); see the specification, "Budgets", "Power and IR drop"
+[[goal]]
+figure = "power_mw"
+max = 480
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
