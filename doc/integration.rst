@@ -116,20 +116,22 @@ mean register clock arrival as the constraints set them.
    * - Fill
      - 285 ps (the specification); the block meets 357 ps
      - 357 ps
-     - +15.08 ps, +15.70 ps (``fill_data[35]``)
+     - +2.85 ps, +1.55 ps (``fill_data[29]``)
    * - Result stream
      - 285 ps (the specification); the block meets 393 ps
      - 393 ps
-     - +5.13 ps, +2.69 ps (``res_tready``)
+     - +9.78 ps, +8.00 ps (``res_tready``)
    * - AXI4-Lite
      - 714 ps
      - 714 ps
      - met in both
 
 The slacks come from ``make check-port-budgets`` and
-``make check-port-budgets-revb`` on revision A's layout (run ``top-r9``) and
-revision B's (run ``topb-r3``). In revision B the result pins' wires are
-longer, and ``res_tready`` keeps 2.69 ps of its budget. Revision A is constrained with the
+``make check-port-budgets-revb`` on release 1.1's revision A layout (run
+``top-r11``) and revision B's change order on it (run ``topb-s4``). In
+revision B the result pins' wires are longer, and ``res_tready`` keeps 8.00 ps
+of its budget. Release 1.0.1 gave +15.08 / +15.70 ps on the fill inputs and
++5.13 / +2.69 ps on ``res_tready``. Revision A is constrained with the
 revised budgets as well, so either revision serves either SoC floorplan's
 timing; only the pin places differ.
 
@@ -144,8 +146,9 @@ Clocks and balancing
   ``lite_clk``.
 - The timing models count from the ``clk`` and ``lite_clk`` pins and carry
   the block's clock insertion as ``max_clock_tree_path`` arcs. At the smallest
-  input slew ``clk`` has 484.15 ps (slow), 380.74 ps (typical) and 321.04 ps
-  (fast), and ``lite_clk`` 457.68 ps at the slow corner; the arcs are the same
+  input slew ``clk`` has 495.24 ps (slow), 388.29 ps (typical) and 327.15 ps
+  (fast), and ``lite_clk`` 443.96 ps at the slow corner, in release 1.1
+  (release 1.0.1: 484.15, 380.74, 321.04 and 457.68 ps); the arcs are the same
   in both revisions, whose clock trees are the same. Setup, hold and
   clock-to-output at the pins are therefore large numbers: the SoC's clock
   tree balances the block by these arcs, that is, it delivers the block's
@@ -235,20 +238,30 @@ Power and IR drop (estimates)
    :header-rows: 1
 
    * - Figure
-     - Revision A (``top-s2``)
-     - Revision B (``topb-s2``)
-   * - Power at the typical corner, workload
+     - Revision A (``top-s4``)
+     - Revision B (``topb-s4``)
+   * - Power at the typical corner, workload (release 1.1)
+     - 456.06 mW
+     - 456.12 mW
+   * - The same, release 1.0.1 (``top-s2``, ``topb-s2``)
      - 636.85 mW
      - 636.91 mW
    * - Static drop in the top grid, VDD / VSS
-     - 1.437% / 1.444% (east-edge result buffer)
-     - 1.117% / 1.414% (west clock root, and a slice's supply pins)
+     - 1.215% / 1.303%
+     - 0.970% / 1.004%
    * - Static drop inside a partition
-     - 0.81% (slice, ``slice-s6``), 0.66% (dispatch, ``dispatch-s4``)
+     - 0.56% (slice, ``slice-s9``), 0.45% (dispatch, ``dispatch-s7``)
      - the same partitions
    * - Top and partition together (budget 3%)
-     - 2.25%
-     - 2.22%
+     - 1.86%
+     - 1.56%
+
+From release 1.1 every SRAM macro is clocked through a clock gate in its
+wrapper, open only in cycles in which the macro may be accessed (and in scan
+shift), so the block's power depends on its traffic more than before: the
+workload leaves a slice's second tile buffer idle, and a run that loads both
+buffers draws more. Release 1.0.1's drop, with every macro clocked every
+cycle, was 1.44% in the top grid and 2.25% with a partition.
 
 The figures rest on a typical-only SRAM model, with each 256x64 macro counted
 at 3 mW and each 32x46 macro at 1 mW on top of its Liberty power, on activity

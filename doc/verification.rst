@@ -646,6 +646,44 @@ to 19.8 s in its own build while other runs shared the machine, under the
 ``workload`` gives ``cycles_per_box`` = 49.00 and ``first_result_latency`` =
 228 cycles.
 
+Macro clock gates (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper asserts, on the ungated ``clk``, that its clock gate is open
+(``clock_enable`` or ``scan_en``) in every cycle in which the macro's
+``ce_in`` is asserted. The testbench is unchanged: all twelve runs pass on the
+RTL of ``5926b25`` with the assertions on (``make bench``), with 228 cycles
+of idle latency and 49.00 cycles per box, and sign-off's gate simulation
+passes 24 of 24 runs at every level on the release 1.1 netlists (runs
+``slice-s9``, ``dispatch-s7``, ``top-s4``, ``topb-s4``).
+
+Scratch copies of the RTL, each with one term of a gate enable removed, were
+built and run through all twelve runs (not kept in the repository):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term removed
+     - Runs in which the wrapper assertion fails
+   * - reorder bank ``reading``
+     - ``workload`` (at 1,717 ns) and ``random`` (2,476 ns); the other runs
+       were not made for this copy
+   * - reorder bank ``word_valid``
+     - all twelve
+   * - reorder bank ``ready``
+     - all twelve
+   * - box queue ``store_valid``
+     - all twelve
+   * - box queue ``head_ready``
+     - all twelve
+   * - box queue ``reload_pending``
+     - ``fill_during_crop``, ``registers``, ``pool``, ``binding``
+
+Mutants: the release 1.1 draws keep the bars (slice 93.3% and 90%, dispatch
+and top 100%). The slice's four survivors are those of release 1.0.1; the
+row_odd survivor is now reported on the net name of a wrapper's ``rst_n``
+port, which synthesis gives to the slice's reset net.
+
 Core resets and the slice's latency assertion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -87,3 +87,17 @@ release-2,level_slice,signoff,15.6,0,6.8,,0,7918,9e3a0c0
 release-2,dispatch_reorder,signoff,20.4,0,6.6,,0,6138,9e3a0c0
 release-2,crop_engine,signoff,4.1,0,8.1,,0,6027,9e3a0c0
 release-2,crop_engine_revb,signoff,2.3,0,8.2,,0,6027,9e3a0c0
+slice-c2,level_slice,cts,8.7,0,7.5,,,,5926b25
+slice-r6,level_slice,route,18.0,0,7.1,,0,,9f3e38e
+dispatch-r6,dispatch_reorder,route,21.1,0,3.4,,0,,9f3e38e
+slice-s8,level_slice,signoff,20.9,0,5.9,,0,7894,9f3e38e
+dispatch-s6,dispatch_reorder,signoff,29.8,0,6.9,,0,5973,9f3e38e
+slice-s9,level_slice,signoff,20.9,0,5.9,,0,7894,9f3e38e
+dispatch-s7,dispatch_reorder,signoff,29.8,0,6.9,,0,5973,9f3e38e
+top-r10,crop_engine,route,1.4,0,10.2,,0,,9f3e38e
+top-s3,crop_engine,signoff,-8.3,-8.3,,,,,9f3e38e
+top-t1,crop_engine,slack,-0.3,-0.3,8.6,,,,
+top-t2,crop_engine,slack,3.4,0,8.6,,,,20a8369
+top-r11,crop_engine,route,1.6,0,10.2,,0,,20a8369
+top-s4,crop_engine,signoff,3.4,0,8.6,,0,5731,20a8369
+topb-s4,crop_engine_revb,signoff,3.3,0,8.6,,0,5731,20a8369

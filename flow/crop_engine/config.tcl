@@ -160,7 +160,7 @@ set port_hold_margin 20
 # covers the 1 to 2 ps by which flat timing, with the partitions' registers in
 # the clock mean, reads the port paths shorter than the partition views do, and
 # the gap by which sign-off, with its derates, read the res_tready port path
-# shorter than this stage: with 5 ps (run top-s3) sign-off's slack was -0.3 ps
+# shorter than this stage: with 5 ps (run top-t1) sign-off's slack was -0.3 ps
 # where this stage read +1.6, with 8 ps it was +3.4.
 # Fill cells within 5 um of each cell on a path under the margins make room.
 set eco_setup_margin 8

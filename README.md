@@ -13,22 +13,32 @@ macros), 75 macros in all.
 
 ## Status
 
-**Release 1.0.1** is commit `9e3a0c0`: `make -j2 signoff
-SIGNOFF_FLAGS=--release` on a fresh clone of it, with `build/` empty, gave
-SIGNOFF PASS for both partitions and both revisions of the top, with every own
-check passing and every figure equal to release 1.0's (run release-2, record
-"Release 1.0.1" in `runs/`). It changes no layout, logic or limit of release
-1.0 (`adfb717`); later commits change records and documents only.
+**Release 1.1** (power recovery) is being released from the commit that
+carries this text: each SRAM macro is clocked through a clock gate in its
+wrapper, and the whole block draws 456.06 mW at TT on the workload (revision
+B 456.12 mW) against 636.85 mW in release 1.0.1 and the goal of 480 mW, with
+the same function cycle for cycle (records "Power breakdown of release 1.0.1"
+and "Power recovery" in `runs/`). Both partitions and both revisions of the
+top give SIGNOFF PASS (runs slice-s9, dispatch-s7, top-s4, topb-s4), with
+every own check passing. The release run from a fresh clone is recorded in
+`runs/` once made.
+
+**Release 1.0.1** is commit `9e3a0c0` (run release-2, record "Release 1.0.1"):
+`git checkout 9e3a0c0` in a fresh clone, with `build/` empty, and `make -j2
+signoff` rebuilds and judges it.
 
 - **Closed:** both revisions of the top (A: result stream on the east edge;
-  B: on the north edge, a metal-only change order) and both partitions give
-  SIGNOFF PASS; RTL logic frozen at `31a1e34` (one assertion added since,
-  every netlist the same); hand-off views of both revisions
+  B: on the north edge, a metal-only change order rebuilt on release 1.1's
+  revision A) and both partitions give SIGNOFF PASS; the power goal of
+  480 mW is met in both revisions; hand-off views of both revisions
   (`make handoff`, "Integration").
-- **Open**, each for a reason outside the design: the DRC deck samples
-  windows ("DRC draws"); LVS traces metal to the cells' pins (ASAP7 has no
-  device extraction); the SRAM views are typical only, so power, IR drop and
-  macro paths are estimates.
+- **Open:** register groups clocked without a load change (2.4 mW) are not
+  gated; the box queue's gate is open more than it needs (up to 6.3 mW); the
+  IR drop with every macro clocked every cycle was not run at release 1.1.
+  For reasons outside the design: the DRC deck samples windows ("DRC
+  draws"); LVS traces metal to the cells' pins (ASAP7 has no device
+  extraction); the SRAM views are typical only, so power, IR drop and macro
+  paths are estimates.
 
 Figures below come from the runs named in the table; `runs/runs.csv` gives
 each run's commit.
@@ -41,28 +51,28 @@ Where a figure is the same for both revisions of the top, one value is given.
 |---|---|---|---|
 | Throughput | 49.0 cycles per box | 49.00 | testbench run workload |
 | First result beat, idle engine | at most 236 cycles (16 to the first tile read) | 228, exactly, for every box that meets no contention | testbench runs workload and binding |
-| Slice cells at `CHANNELS` = 16 | about 62,000 (estimate) | 41,436 standard cells | `synth_cells` of slice-s6 (synthesis at 1fe384a; its report adds the 16 SRAM macros) |
-| Dispatch cells | about 35,000 (estimate) | 26,090 standard cells | `synth_cells` of dispatch-s4 (synthesis at 1fe384a; its report adds the 11 SRAM macros) |
+| Slice cells at `CHANNELS` = 16 | about 62,000 (estimate) | 41,203 standard cells | `synth_cells` of slice-s9 (synthesis at 5926b25; its report adds the 16 SRAM macros) |
+| Dispatch cells | about 35,000 (estimate) | 25,956 standard cells | `synth_cells` of dispatch-s7 (synthesis at 5926b25; its report adds the 11 SRAM macros) |
 | Top logic cells | about 25,000 (estimate) | 18,166 standard cells | `synth_cells` of top-s2 (synthesis at 31a1e34; its report adds the five partition instances) |
-| Starting utilization | 63% slice, 62% dispatch | 63.22%, 62.01% | `make check-utilization` on the layouts of f7c97fc |
-| Placed setup, slow corner | no worse than -36 ps | slice +23.4, dispatch +44.1, top +44.7 ps | place stage of slice-r5, dispatch-r5, top-r9 (the same in clean-1) |
-| SLVT share | at most 32% of cells | 13.2%, 7.1%, 8.1% | `make check-vt-share` on the routed netlists of f7c97fc |
-| Die | 2:1, long side east-west; at most 175,460 um2 (goal) | 592.38 x 296.19 um (175,457 um2), both revisions | top-r9, topb-r3 |
+| Starting utilization | 63% slice, 62% dispatch | 63.04%, 62.04% | `make check-utilization` on slice-r6, dispatch-r6 |
+| Placed setup, slow corner | no worse than -36 ps | slice +23.4, dispatch +44.1, top +44.7 ps | place stage of slice-r5, dispatch-r5, top-r9 (release 1.0.1; not measured again for release 1.1) |
+| SLVT share | at most 32% of cells | slice 15.4%, dispatch 11.0%, top 7.0% | `make check-vt-share` on slice-r6, dispatch-r6, top-r11 |
+| Die | 2:1, long side east-west; at most 175,460 um2 (goal) | 592.38 x 296.19 um (175,457 um2), both revisions | top-r9, top-s4, topb-s4 |
 | Partition outlines | at most 29,360 and 18,595 um2 (goals) | 29,356 and 18,591 um2 | slice-s6, dispatch-s4, clean-1 |
 | Channels between partitions | at most 12 um | 9.984 um between the slice columns, 11.904 um beside the dispatch partition | top-r9, `check_top_floorplan.py` |
 | Result stream pins | A: east edge, north end; B: east half of the north edge | A: 267.66 to 294.67 um on the east edge; B: 571.79 to 588.59 um on the north edge | top-r9, topb-r3, `make check-floorplans`, `make check-floorplan-crop_engine_revb` |
-| M7 reservation | a third of the tracks | 3,096 of 9,256 tracks blocked, left open in the abstract | top-r9, topb-r3 |
-| Router violations | 0 | 0 at every level and in both revisions | slice-r5, dispatch-r5, top-r9, topb-r3 |
-| Routed setup / hold (flow's extraction) | 0 ps or better | slice +11.2 / +5.8, dispatch +14.7 / +6.3, top +1.1 / +10.4 (both revisions) | slice-r5, dispatch-r5, top-r9, topb-r3 |
-| Sign-off setup / hold | 0 ps or better | slice +15.6 / +6.8, dispatch +20.4 / +6.6, top A +4.1 / +8.1, top B +2.3 / +8.2 | slice-s6, dispatch-s4, top-s2, topb-s2 |
-| Port budgets, top alone, slow corner | A: 285 ps (the specification), B: fill 357 ps and result 393 ps; both constrained at 357 and 393 ps | `res_tready` A +5.13, B +2.69 ps; fill inputs A +15.08, B +15.70 ps | `make check-port-budgets`, `make check-port-budgets-revb` |
-| Flat timing, register paths | 0 ps or better | setup +2.4 ps (a lockup latch), hold +5.7 ps, both revisions | `make flat-timing`, `make flat-timing-revb` (ten worst in the record "Worst paths of the flat top") |
-| Static IR drop | 1.5% per level, 3% together | slice 0.81%, dispatch 0.66%; top A 1.44% (2.25% together), top B 1.41% (2.22% together) | slice-s6, dispatch-s4, top-s2, topb-s2, `make check-ir-split`, `make check-ir-split-revb` |
-| Power at TT (estimate, typical SRAM model) | none | slice 137.5 mW, dispatch 77.5 mW, whole block 636.9 mW (both revisions) | slice-s6, dispatch-s4, top-s2, topb-s2 |
-| Change order (B) | at most 2% of 76,268 top and dispatch cells added or moved; clock tree frozen; slices untouched | 0 added, moved, resized or removed; 562 clock cells the same; 313 nets routed again | `make check-revb-changes`, topb-s2 (`frozen`) |
+| M7 reservation | a third of the tracks | 3,094 of 9,254 tracks blocked, left open in the abstract | top-r11, `make check-floorplans` |
+| Router violations | 0 | 0 at every level and in both revisions | slice-r6, dispatch-r6, top-r11, topb-s4 |
+| Routed setup / hold (flow's extraction) | 0 ps or better | slice +18.0 / +7.1, dispatch +21.1 / +3.4, top +1.6 / +10.2 (both revisions) | slice-r6, dispatch-r6, top-r11 |
+| Sign-off setup / hold | 0 ps or better | slice +20.9 / +5.9, dispatch +29.8 / +6.9, top A +3.4 / +8.6, top B +3.3 / +8.6 | slice-s9, dispatch-s7, top-s4, topb-s4 |
+| Port budgets, top alone, slow corner | A: 285 ps (the specification), B: fill 357 ps and result 393 ps; both constrained at 357 and 393 ps | result inputs A +9.78, B +8.00 ps; fill inputs A +2.85, B +1.55 ps | `make check-port-budgets`, `make check-port-budgets-revb` on top-r11 |
+| Flat timing, all paths | 0 ps or better | setup +7.88 ps (SS), hold +3.71 ps (FF; revision B +3.76) | `make flat-timing`, `make flat-timing-revb` on top-r11 |
+| Static IR drop | 1.5% per level, 3% together | slice 0.56%, dispatch 0.45%; top A 1.30% (1.86% together), top B 1.00% (1.56% together) | slice-s9, dispatch-s7, top-s4, topb-s4, `make check-ir-split`, `make check-ir-split-revb` |
+| Power at TT on the workload (estimate, typical SRAM model) | whole block at most 480 mW (goal, release 1.1) | release 1.1: slice 97.67 mW, dispatch 56.29 mW, whole block 456.06 mW (B 456.12 mW); release 1.0.1: 137.54, 77.53 and 636.85 mW | slice-s9, dispatch-s7, top-s4, topb-s4; release-2 |
+| Change order (B) | at most 2% of the top and dispatch cells added or moved; clock tree frozen; slices untouched | 0 added, moved, resized or removed; 526 top clock cells the same; `base_layers` unchanged | `make check-revb-changes`, topb-s4 (`frozen`) |
 | Equivalence, final netlist to RTL | proved | all three levels and revision B | `make equiv-final`, `make equiv-final-crop_engine_revb` |
-| Mutants caught, default draw | the limits' bars | slice 93%, dispatch 100%, top 100% (30 of 30) | slice-s6, dispatch-s4, topb-s2; draws at seeds 2 and 3 in "Verification" |
-| Sign-off | SIGNOFF PASS | PASS at every level and for revision B | slice-s6, dispatch-s4, top-s2, topb-s2 (slice-s7, dispatch-s5, clean-1, release-1, release-2) |
+| Mutants caught, default draw | the limits' bars | slice 93%, dispatch 100%, top 100% | slice-s9, dispatch-s7, top-s4; draws at seeds 2 and 3 in "Verification" |
+| Sign-off | SIGNOFF PASS | PASS at every level and for revision B | slice-s9, dispatch-s7, top-s4, topb-s4 (release 1.0.1: release-2) |
 
 ## Building and testing
 
