@@ -101,3 +101,7 @@ top-t2,crop_engine,slack,3.4,0,8.6,,,,20a8369
 top-r11,crop_engine,route,1.6,0,10.2,,0,,20a8369
 top-s4,crop_engine,signoff,3.4,0,8.6,,0,5731,20a8369
 topb-s4,crop_engine_revb,signoff,3.3,0,8.6,,0,5731,20a8369
+release-3,level_slice,signoff,20.9,0,5.9,,0,7894,3685337
+release-3,dispatch_reorder,signoff,29.8,0,6.9,,0,5973,3685337
+release-3,crop_engine,signoff,3.4,0,8.6,,0,5731,3685337
+release-3,crop_engine_revb,signoff,3.3,0,8.6,,0,5731,3685337

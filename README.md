@@ -13,15 +13,15 @@ macros), 75 macros in all.
 
 ## Status
 
-**Release 1.1** (power recovery) is being released from the commit that
-carries this text: each SRAM macro is clocked through a clock gate in its
-wrapper, and the whole block draws 456.06 mW at TT on the workload (revision
-B 456.12 mW) against 636.85 mW in release 1.0.1 and the goal of 480 mW, with
-the same function cycle for cycle (records "Power breakdown of release 1.0.1"
-and "Power recovery" in `runs/`). Both partitions and both revisions of the
-top give SIGNOFF PASS (runs slice-s9, dispatch-s7, top-s4, topb-s4), with
-every own check passing. The release run from a fresh clone is recorded in
-`runs/` once made.
+**Release 1.1** is commit `3685337`: `make -j2 signoff SIGNOFF_FLAGS=--release`
+on a fresh clone of it, with `build/` empty, gave SIGNOFF PASS for both
+partitions and both revisions of the top, with every own check passing (run
+release-3, record "Release 1.1" in `runs/`, 74 min). Each SRAM macro is
+clocked through a clock gate in its wrapper, and the whole block draws
+456.06 mW at TT on the workload (revision B 456.12 mW) against 636.85 mW in
+release 1.0.1 and the goal of 480 mW, with the same function cycle for cycle
+(records "Power breakdown of release 1.0.1" and "Power recovery"). Later
+commits change records and documents only.
 
 **Release 1.0.1** is commit `9e3a0c0` (run release-2, record "Release 1.0.1"):
 `git checkout 9e3a0c0` in a fresh clone, with `build/` empty, and `make -j2
@@ -72,7 +72,7 @@ Where a figure is the same for both revisions of the top, one value is given.
 | Change order (B) | at most 2% of the top and dispatch cells added or moved; clock tree frozen; slices untouched | 0 added, moved, resized or removed; 526 top clock cells the same; `base_layers` unchanged | `make check-revb-changes`, topb-s4 (`frozen`) |
 | Equivalence, final netlist to RTL | proved | all three levels and revision B | `make equiv-final`, `make equiv-final-crop_engine_revb` |
 | Mutants caught, default draw | the limits' bars | slice 93%, dispatch 100%, top 100% | slice-s9, dispatch-s7, top-s4; draws at seeds 2 and 3 in "Verification" |
-| Sign-off | SIGNOFF PASS | PASS at every level and for revision B | slice-s9, dispatch-s7, top-s4, topb-s4 (release 1.0.1: release-2) |
+| Sign-off | SIGNOFF PASS | PASS at every level and for revision B | slice-s9, dispatch-s7, top-s4, topb-s4, release-3 (release 1.0.1: release-2) |
 
 ## Building and testing
 
