@@ -288,11 +288,12 @@ module dispatch_box_queue
   assign write_word = {{(WORD_BITS - DATA_BITS){1'b0}}, store_tag, store_fraction, store_whole};
 
   // The macros' clock gate opens from registered state that covers every access:
-  // a store needs store_valid, and a read a grant, which needs a request, which
-  // needs a registered ready head (an issue) or a pending reload.
+  // a store needs store_valid, and a read a grant, which needs a request: an issue
+  // (a registered ready head whose registered slice and slot flags are free) or a
+  // registered pending reload.
   logic queue_clock_enable;
 
-  assign queue_clock_enable = store_valid | (head_ready != '0) | (reload_pending != '0);
+  assign queue_clock_enable = store_valid | (requests != '0);
 
   for (genvar m = 0; m < 3; m++) begin : g_macro
     sram_32x46 u_entries (
@@ -393,6 +394,26 @@ module dispatch_box_queue
   end
   assign bypass_fraction = store_fraction;
 
+  // LIST STATE CLOCK GATE
+  // The level lists, the entry state and the free flags change only with a box
+  // from the assigner (an enqueue, a bind at assignment, a first unbound box), an
+  // issue (a grant of issue_want), a retry bind (which needs retry_valid), a
+  // reload (a grant of reload_pending, and the fetched box in fetch_ready) or a
+  // reset. Their clock gate opens from those registered terms, so that it is
+  // closed in the cycles in which the lists hold.
+  logic list_clock_enable;
+  logic list_clk;
+
+  assign list_clock_enable = box_valid | (issue_want != '0) | (retry_valid != '0)
+                           | (reload_pending != '0) | fetch_ready | !rst_n;
+
+  clock_gate u_list_gate (
+    .clk         (clk),
+    .enable      (list_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (list_clk)
+  );
+
   // LEVEL LISTS
   for (genvar l = 0; l < LEVELS; l++) begin : g_list
     logic enqueue_here;
@@ -405,7 +426,7 @@ module dispatch_box_queue
     assign load_from_box = unbound_here & ((unbound[l] == '0) | ((unbound[l] == COUNT_BITS'(1)) & retry_bind[l]));
     assign load_from_fetch = fetch_ready & fetch_reload_ready & (fetch_level == 2'(l));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge list_clk) begin
       if (!rst_n) begin
         count[l] <= '0;
         unbound[l] <= '0;
@@ -423,7 +444,7 @@ module dispatch_box_queue
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge list_clk) begin
       if (fetch_issue[l]) begin
         head[l] <= (count[l] == COUNT_BITS'(1)) ? alloc_entry : next_entry[head[l]];
       end else if (enqueue_here & (count[l] == '0)) begin
@@ -460,7 +481,7 @@ module dispatch_box_queue
     assign tail_link[l] = enqueue & (box_level == 2'(l)) & (count[l] != '0);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge list_clk) begin
     for (int e = 0; e < QUEUE_ENTRIES; e++) begin
       if (enqueue & (alloc_entry == ENTRY_BITS'(e))) begin
         entry_bound[e] <= assign_bind;
@@ -489,7 +510,7 @@ module dispatch_box_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge list_clk) begin
     if (!rst_n) begin
       free <= '1;
     end else begin
@@ -527,6 +548,11 @@ module dispatch_box_queue
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(enqueue & (free == '0)));
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(bypass & fetch_issue[box_level]));
+
+  // The list gate is open in every cycle in which a list, an entry or a free flag may load
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+                   (box_valid | (fetch_issue != '0) | (fetch_reload != '0) | (retry_bind != '0)
+                    | (fetch_ready & fetch_reload_ready)) |-> (list_clock_enable | scan_en));
 
   for (genvar l = 0; l < LEVELS; l++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) unbound[l] <= count[l]);

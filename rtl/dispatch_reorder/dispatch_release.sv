@@ -19,6 +19,7 @@ module dispatch_release
   output logic [LEVELS-1:0]  bank_read,
   output logic [LEVELS-1:0]  bank_start,
   output logic [LEVELS-1:0]  bank_reading,  // registered: a packet of this level is being read
+  output logic [LEVELS-1:0]  bank_next,     // registered: no packet is read and the head is this level's box
 
   // SLOTS
   input  logic [LEVELS-1:0]  claim,
@@ -74,6 +75,7 @@ module dispatch_release
     assign bank_start[l] = start & !head_error & (head_level == 2'(l));
     assign bank_read[l] = bank_start[l] | (continue_read & (level == 2'(l)));
     assign bank_reading[l] = active & (level == 2'(l));
+    assign bank_next[l] = !active & head_valid & !head_error & (head_level == 2'(l));
   end
 
   always_ff @(posedge clk) begin

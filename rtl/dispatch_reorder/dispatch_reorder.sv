@@ -290,6 +290,7 @@ module dispatch_reorder
   logic [LEVELS-1:0]          bank_read;
   logic [LEVELS-1:0]          bank_start;
   logic [LEVELS-1:0]          bank_reading;
+  logic [LEVELS-1:0]          bank_next;
   logic [LEVELS-1:0]          bank_ready;
   logic [LEVELS*POS_BITS-1:0] bank_data;
   logic [LEVELS-1:0]          landing_busy;
@@ -319,6 +320,7 @@ module dispatch_reorder
       .read       (bank_read[k]),
       .start      (bank_start[k]),
       .reading    (bank_reading[k]),
+      .next       (bank_next[k]),
       .ready      (bank_ready[k]),
       .read_data  (bank_data[POS_BITS*k +: POS_BITS]),
       .busy       (bank_busy[k])
@@ -351,6 +353,7 @@ module dispatch_reorder
     .bank_read      (bank_read),
     .bank_start     (bank_start),
     .bank_reading   (bank_reading),
+    .bank_next      (bank_next),
     .claim          (claim),
     .slot_free      (slot_free),
     .error_released (error_released),

@@ -15,6 +15,7 @@ module dispatch_reorder_bank
   input  logic                read,        // the release reads this bank this cycle
   input  logic                start,       // the read is a packet's first word
   input  logic                reading,     // registered: the release is in a packet of this bank
+  input  logic                next,        // registered: the release is between packets and its head is this bank's box
   output logic                ready,       // a complete slot waits for release
   output logic [POS_BITS-1:0] read_data,   // registered beside the macros
 
@@ -73,12 +74,13 @@ module dispatch_reorder_bank
   // MACROS
   // The macros' clock gate opens from registered state that covers every access:
   // a landing write needs a waiting word (word_valid), a packet's first read a
-  // complete slot (ready, start), and reads 2 to 49 the release's packet of this
-  // bank (reading), since the slot has left the complete count by then.
+  // complete slot (ready) while the release is between packets with this bank's
+  // box at its head (next), and reads 2 to 49 the release's packet of this bank
+  // (reading), since the slot has left the complete count by then.
   logic [POS_BITS-1:0] macro_data;
   logic                clock_enable;
 
-  assign clock_enable = word_valid | ready | reading;
+  assign clock_enable = word_valid | (ready & next) | reading;
 
   for (genvar m = 0; m < MACROS_PER_BANK; m++) begin : g_macro
     sram_256x64 u_words (
@@ -119,7 +121,7 @@ module dispatch_reorder_bank
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(read & word_take));
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) start |-> read && ready);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) start |-> read && ready && next);
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) read & !start |-> reading);
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(slot_complete & (complete == SLOT_COUNT_BITS'(SLOTS))));
 
