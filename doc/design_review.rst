@@ -276,9 +276,13 @@ their run in the run table.
        8 to 14 ps behind the registers at the slow corner (58 ps late), with
        191 ps of slew, since a gate cannot drive the 25 fF clock pin. With
        each gate on its macro's pin and a ``BUFx8`` after it, the routed
-       macros lead by 47.9 to 49.7 ps (slice) and 46.3 to 53.7 ps (dispatch)
-       at the slow corner and by 26.0 to 37.4 ps at the fast one; hold passes
-       in sign-off at both corners (runs ``slice-s9``, ``dispatch-s7``).
+       macros lead by 47.9 to 49.7 ps (slice) and 46.3 to 53.7 ps (dispatch,
+       first build) at the slow corner and by 26.0 to 37.4 ps at the fast
+       one; hold passes in sign-off at both corners (runs ``slice-s9``,
+       ``dispatch-s7``). Open in part for release 1.1: its dispatch
+       partition's macros lead by only 32.6 to 34.7 ps at the slow corner
+       (``dispatch-r7``, run record "Power recovery"); hold still passes in
+       sign-off (+5.6 ps, ``dispatch-s9``).
    * - 19
      - A leakage or drive stage on revision A spends revision B's margin on the
        result paths (its pin move costs up to 7.4 ps, and its keep list
@@ -287,15 +291,16 @@ their run in the run table.
      - Run such a stage only if a measured run misses the target, and keep
        the port registers, buffers and logic of ``res_*``, ``fill_*`` and
        ``desc_*`` out of it.
-     - sign-off power of ``top-s4`` and ``topb-s4``
-     - not needed. The macro gates alone give 456.06 mW (revision B
-       456.12 mW) against 480 mW, so no such stage was run.
+     - sign-off power of ``top-s4``, ``topb-s4``, ``top-s5`` and ``topb-s5``
+     - not needed. The macro gates alone gave 456.06 mW (revision B
+       456.12 mW), and release 1.1 gives 444.60 mW (444.66 mW) against
+       480 mW, so no such stage was run.
    * - 20
      - A target of 510 mW leaves out the loaded buffer's idle time.
      - moderate
      - The target is 480 mW, a sign-off goal of both revisions.
      - ``[[goal]]`` ``power_mw`` in both top configurations
-     - shown. Both pass the goal (``top-s4``, ``topb-s4``).
+     - shown. Both pass the goal (``top-s5``, ``topb-s5``).
    * - 21
      - Hold at the macro inputs is aimed at the slow corner's mean only; at
        the fast corner, with derates and the launching register's own skew,
@@ -304,9 +309,9 @@ their run in the run table.
      - Sign-off judges hold at every macro input at both corners with 5%
        derates, and the flow repairs hold at both corners.
      - routed clock reports at SS and FF; sign-off hold
-     - shown. The lead at the fast corner is 26.0 to 37.4 ps; sign-off hold
-       passes at FF in both partitions (+5.9 ps and +6.9 ps worst of all
-       endpoints, ``slice-s9``, ``dispatch-s7``) and in flat timing.
+     - shown. The lead at the fast corner is 20.5 to 30.3 ps; sign-off hold
+       passes at FF in both partitions (+5.9 ps and +5.6 ps worst of all
+       endpoints, ``slice-s11``, ``dispatch-s9``) and in flat timing.
    * - 22
      - Revision B must be rebuilt on the release 1.1 revision A, with its
        frozen start, clock comparison, change budget and equivalence against
@@ -314,9 +319,9 @@ their run in the run table.
      - serious
      - The change-order script runs on the new revision A database, and
        revision B's configuration freezes against it.
-     - ``topb-s4``; ``make check-revb-changes``; equivalence of revision B
-     - shown. ``topb-s4`` passes ``frozen`` (6 of 6); the comparison counts 0
-       cells added or moved and 526 clock cells unchanged; revision B's
+     - ``topb-s5``; ``make check-revb-changes``; equivalence of revision B
+     - shown. ``topb-s5`` passes ``frozen`` (6 of 6); the comparison counts 0
+       cells added or moved and 714 clock cells unchanged; revision B's
        netlist is proved equal to the RTL.
    * - 23
      - Timing at the gate enables is not stated; the reorder gate's
@@ -324,8 +329,8 @@ their run in the run table.
      - moderate
      - Each partition reports its gates' enable slack at both corners.
      - ``build/LEVEL/macro_gates/SS.txt`` and ``FF.txt``; sign-off slack
-     - shown. Worst enable setup 98.5 ps (dispatch, SS) and 159.3 ps (slice,
-       SS); worst enable hold 126.0 ps (slice, FF).
+     - shown. Worst enable setup 86.7 ps (dispatch, SS) and 159.3 ps (slice,
+       SS); worst enable hold 126.0 ps (slice, FF), 130.9 ps (dispatch, FF).
    * - 24
      - The enable table does not name every access: illegal boxes, slice
        fills, the packet boundary, the queue's request kinds.
@@ -335,7 +340,8 @@ their run in the run table.
      - scratch builds that drop one term each; bench runs ``illegal``,
        ``fill_during_crop``, ``backpressure``, ``binding``
      - shown. Each dropped term fails the wrapper assertion: ``word_valid``,
-       ``ready``, ``store_valid`` and ``head_ready`` in all twelve runs,
+       ``ready``, ``store_valid`` and ``head_ready`` (first build) and
+       ``ready & next`` and ``issue_want`` (release 1.1) in all twelve runs,
        ``reload_pending`` in four (``fill_during_crop``, ``registers``,
        ``pool``, ``binding``). No cover property per term was added.
    * - 25
@@ -356,7 +362,7 @@ their run in the run table.
        1 mW), as the requirements state. Release 1.0.1, with every macro
        clocked every cycle on the same grid, dropped 0.81%, 0.66% and 1.44%.
      - sign-off ``ir``
-     - open in part. Release 1.1 drops 0.56%, 0.45% and 1.30%; no run with
+     - open in part. Release 1.1 drops 0.56%, 0.39% and 1.36%; no run with
        every macro clocked at release 1.1 was made.
    * - 27
      - The accounting does not show that 480 mW is reachable; the gated nets'
@@ -365,7 +371,7 @@ their run in the run table.
      - Measured figures per level and group in the run record "Power
        recovery"; the gated nets take their toggles from the simulation.
      - sign-off power of all levels
-     - shown for the workload: 97.67, 56.29 and 456.06 mW. The power of
+     - shown for the workload: 97.67, 44.86 and 444.60 mW. The power of
        ``fill_during_crop`` was not measured.
    * - 28
      - The clock figures in the specification are release 1.0.1's and the
@@ -381,8 +387,12 @@ their run in the run table.
      - The breakdown lists the groups clocked without a load change
        (2.4 mW for the block); the gate report gives the gated wire.
      - run record "Power breakdown of release 1.0.1"; gate reports
-     - open for the register groups (not gated in release 1.1); shown for
-       placement (gated wire at most 31 um, macro pin slew at most 49 ps).
+     - shown for the largest group: the box queue's list state has its own
+       gate, with an assertion that fails in scratch builds without each
+       term ("Verification", "Macro clock gates"); open for the settings and
+       status copies (about 0.6 mW, reasons in "Power and IR drop") and the
+       slice's small groups (0.12 mW a slice). Shown for placement (gated wire
+       at most 31 um, macro pin slew at most 49 ps).
    * - 30
      - Scan does not observe the gate enables; the one-cycle release decision
        gains fanout.
@@ -390,4 +400,4 @@ their run in the run table.
      - Stated under "Test and scan"; sign-off setup covers the decision path.
      - sign-off slack
      - open for test coverage (no memory test); shown for timing (dispatch
-       setup +29.8 ps, ``dispatch-s7``).
+       setup +25.7 ps, ``dispatch-s9``).

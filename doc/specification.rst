@@ -245,9 +245,9 @@ Clocking
 - The ``clk`` trunk runs along the spine to each partition's clock pin and to
   the top's register groups. Top registers that talk to a partition are
   balanced to that partition's internal insertion delay, read from its timing
-  view. After routing (run ``top-r11``, release 1.1) the top's registers see
-  ``clk`` at 480.1 ps at the slow corner, the partitions' registers 3.2 to
-  13.7 ps later, and the ``lite_clk`` registers 8.6 ps earlier (release 1.0.1,
+  view. After routing (run ``top-r12``, release 1.1) the top's registers see
+  ``clk`` at 445.2 ps at the slow corner, the partitions' registers 2.5 to
+  21.6 ps later, and the ``lite_clk`` registers 7.2 ps earlier (release 1.0.1,
   run ``top-r7``: 438 ps, 7.6 to 14.6 ps later, 5.5 ps earlier).
 - Inside each slice the macros are clocked about 50 ps ahead of the slice's
   flops by a designed clock offset. A macro input needs 50 ps of hold, and
@@ -259,9 +259,11 @@ Clocking
   gains it. The dispatch partition clocks its macros early in the same way.
   From release 1.1 the offset is aimed at the macro pins through their clock
   gates (below). After routing the macros lead the registers by 47.9 to
-  49.7 ps in the slice (run ``slice-r6``) and by 46.3 to 53.7 ps in the
-  dispatch partition (run ``dispatch-r6``) at the slow corner, and by 26.0 to
-  30.3 ps and 27.8 to 37.4 ps at the fast corner, where the fast views of the
+  49.7 ps in the slice (run ``slice-r7``) and by 32.6 to 34.7 ps in the
+  dispatch partition (run ``dispatch-r7``, short of the 50 ps: its macro tree
+  through the gates arrives later than the target before any delay stage,
+  see the run record "Power recovery") at the slow corner, and by 26.0 to
+  30.3 ps and 20.5 to 21.4 ps at the fast corner, where the fast views of the
   registers and buffers shrink more than the delay stages do (release 1.0.1,
   runs ``slice-r4`` and ``dispatch-r4``: 46.7 to 51.7 and 53.0 to 58.5 ps at
   the slow corner). Hold at the macro inputs is judged by sign-off at both
@@ -297,26 +299,32 @@ every cycle in which ``ce_in`` is:
      - They are one signal.
    * - Dispatch reorder bank of a level (two per bank, 8 in all)
      - ``read | word_take``
-     - ``word_valid | ready | reading``
+     - ``word_valid | (ready & next) | reading``
      - ``word_take`` needs ``word_valid`` (the landing buffer's registered count
-       is not zero). A packet's first read (``bank_start``) needs the release's
-       head to be ready, which for a box of this level is the bank's registered
-       ``ready`` (a complete slot). Reads 2 to 49 (``active & room`` in the
-       release) need the release's registered ``active`` with its registered
-       ``level`` equal to the bank's, which is ``reading``. After the first read
-       the slot has left the complete count, so ``ready`` alone would close the
-       gate during the bank's own packet.
+       is not zero). A packet's first read (``bank_start``) needs the release
+       to be between packets (registered ``active`` low) with a legal box of
+       this level at the registered head of the arrival order, which is
+       ``next``, and that head to be ready, which for a box of this level is
+       the bank's registered ``ready`` (a complete slot). Reads 2 to 49
+       (``active & room`` in the release) need the release's registered
+       ``active`` with its registered ``level`` equal to the bank's, which is
+       ``reading``. After the first read the slot has left the complete count,
+       so ``ready`` alone would close the gate during the bank's own packet;
+       ``ready`` without ``next`` would keep it open while the slot waits
+       behind other levels' packets.
    * - Dispatch box queue (3 in all)
      - ``store_valid | read``
-     - ``store_valid`` or any ``head_ready`` or any ``reload_pending``
-     - ``read`` is a grant of the port, which needs a request: an issue, which
-       needs the level's registered ``head_ready``, or a registered
-       ``reload_pending``. A stored box whose head is not ready cannot be read,
-       so the gate stays closed for it.
+     - ``store_valid`` or any request: ``issue_want`` or ``reload_pending``
+     - ``read`` is a grant of the port, which needs a request: an issue
+       (``issue_want``: the level's registered ``head_ready`` with its
+       registered ``slice_free`` and ``slot_free``), or a registered
+       ``reload_pending``. A head that waits for its slice or slot cannot be
+       read, so the gate stays closed for it.
 
 - Each wrapper asserts that its gate is open (``clock_enable`` or ``scan_en``)
   in every cycle in which ``ce_in`` is asserted. A scratch build whose reorder
   gate lacks its ``reading`` term fails that assertion in the workload run.
+  The box queue asserts the same of its list gate (see "Power and IR drop").
 - The one-cycle release decision and the box queue's arbiter are unchanged;
   the gate enables are formed beside them from their registered inputs.
 - A gated macro holds ``rd_out``. Every register that takes a macro's read data
@@ -335,10 +343,12 @@ every cycle in which ``ce_in`` is:
   load in the gate's tables; a trial tree without the move and the buffer put
   the macros 58 ps late, with 191 ps of slew. Delay stages ahead of the root
   bring the mean arrival at the macro pins, through the gates, to 50 ps ahead
-  of the mean register at the slow corner, as before. The gates' clock pins
-  then sit 70 to 115 ps earlier still (at 78 to 117 ps at the slow corner in
-  the slice, 101 to 110 ps in the dispatch partition), and the gated wire is
-  at most 31 um. Each
+  of the mean register at the slow corner, as before, where the macro tree is
+  fast enough: in the release 1.1 dispatch partition it is not, no stage is
+  added, and the macros lead by 33 to 35 ps. The gates' clock pins then sit
+  70 to 115 ps earlier still (at 78 to 117 ps at the slow corner in the
+  slice, 104 to 114 ps in the dispatch partition), and the gated wire is at
+  most 31 um. Each
   partition's report of its gates (``build/LEVEL/macro_gates/SS.txt`` and
   ``FF.txt``) gives, for every gate, the enable's setup and hold slack, the
   arrival at gate and macro, and the gated wire's length, capacitance and
@@ -348,16 +358,15 @@ every cycle in which ``ce_in`` is:
   register. An illegal box asserts no bank read (``bank_start`` excludes the
   error entries), so its release needs no edge. A packet's first read needs
   the bank's ``ready``, the same register that the one-cycle decision reads as
-  its head's complete slot; ``active`` and ``level`` are loaded with that
-  first read, so reads 2 to 49, and a next packet's first read of another
-  bank in the following cycle, each have their own term. The box queue's port
-  has two kinds of request, an issue (``head_ready``) and a reload of a
-  refused box (``reload_pending``); a store has ``store_valid``. Scratch
-  builds that drop one term each fail the wrapper assertion: without
-  ``word_valid``, ``ready``, ``store_valid`` or ``head_ready`` in all twelve
-  bench runs, without ``reading`` in the workload run, without
-  ``reload_pending`` in ``fill_during_crop``, ``registers``, ``pool`` and
-  ``binding``.
+  its head's complete slot, and ``next``, formed in the release from the same
+  registered head and ``active`` as the decision; ``active`` and ``level``
+  are loaded with that first read, so reads 2 to 49, and a next packet's
+  first read of another bank in the following cycle (``active`` low again,
+  ``next`` of that bank), each have their own term. The box queue's port has
+  two kinds of request, an issue (``issue_want``) and a reload of a refused
+  box (``reload_pending``); a store has ``store_valid``. Scratch builds that
+  drop one term each fail the wrapper assertion (the runs are listed in
+  "Verification", "Macro clock gates").
 - The assertion samples the ungated ``clk``. It is in the RTL only: the
   netlists keep the property through their proved equivalence with the RTL.
   In capture, with state loaded by scan, a macro may see ``ce_in`` without an
@@ -710,7 +719,8 @@ many cycles. The plan:
 - Macro clock gates, one in each SRAM wrapper, enabled from registered state
   that covers ``ce_in`` (see "Clocking").
 - Register groups that the breakdown shows clocked every cycle without a load
-  change get a clock gate where the group is large enough to pay for it.
+  change get a clock gate where the group is large enough to pay for it and
+  its load conditions have a registered superset (below).
 - A leakage or drive stage only if a measured run misses the target. Such a
   stage works on the routed database and leaves out the port registers, port
   buffers and logic of ``res_*``, ``fill_*`` and ``desc_*``, since revision B's
@@ -718,6 +728,34 @@ many cycles. The plan:
   resize there; it is accepted only when revision B's port budgets pass.
 - Function and cycle timing at the ports do not change: the testbench passes
   as it stands, with the 228-cycle idle latency and 49.0 cycles per box.
+
+Register clock gates: most register groups of all three levels were built
+with their own clock gate from the start (``gated_register``,
+``dispatch_register`` and gates on the status and beat registers). Release
+1.0.1's breakdown found 2.4 mW of registers still clocked without a load
+change: 0.12 mW a slice, 1.39 mW in the dispatch partition (0.66 mW in the box
+queue, 0.34 mW in the partition's own module) and 0.50 mW in the top (0.31 mW
+in ``core_registers``). Release 1.1 gates the largest group:
+
+- The box queue's list state (the level lists' heads, tails, counts and retry
+  pointers, each entry's link, binding and buffer, and the free flags) is
+  clocked through one gate, ``u_list_gate``. These registers load only with a
+  box from the assigner (``box_valid``, registered in the assigner), an issue
+  (a grant of ``issue_want``), a retry bind (which needs ``retry_valid``), a
+  reload (a grant of ``reload_pending``, and its fetched box in
+  ``fetch_ready``) or a reset, and the gate opens on exactly those registered
+  terms (``!rst_n`` too). The queue asserts that the gate is open whenever
+  one of the load conditions holds.
+- Left ungated: the settings copies (``threshold0`` to ``threshold2``,
+  ``level_shift`` and ``tile_close``, 116 registers at the top and again in the
+  dispatch partition) and the directory and status copies beside them. These
+  are port registers that load their input every cycle and have no reset. A
+  gate needs an enable that covers every change of the input: a compare of
+  input and copy (116 bits at each level, whose result is unknown after reset
+  until the copy has loaded once, since the copies have no reset), or a write
+  strobe from the register block carried across the partition ports, which
+  adds ports. The copies draw about 0.6 mW (0.13% of the block), and they stay
+  open. The slice's 0.12 mW is spread over small groups and stays open too.
 
 Both revisions of the top carry the goal ``power_mw`` at most 480 in their
 sign-off configurations. The figures that release 1.1 reached are in its run

@@ -651,33 +651,61 @@ Macro clock gates (release 1.1)
 
 Each SRAM wrapper asserts, on the ungated ``clk``, that its clock gate is open
 (``clock_enable`` or ``scan_en``) in every cycle in which the macro's
-``ce_in`` is asserted. The testbench is unchanged: all twelve runs pass on the
-RTL of ``5926b25`` with the assertions on (``make bench``), with 228 cycles
-of idle latency and 49.00 cycles per box, and sign-off's gate simulation
-passes 24 of 24 runs at every level on the release 1.1 netlists (runs
-``slice-s9``, ``dispatch-s7``, ``top-s4``, ``topb-s4``).
+``ce_in`` is asserted. The box queue asserts in the same way that its list
+gate (``u_list_gate``) is open in every cycle in which a box arrives from the
+assigner, an issue or a reload is granted, a retry binds or a reloaded box
+returns. The testbench is unchanged: all twelve runs pass on the RTL of
+``8a9441f`` with the assertions on (``make bench``), with 228 cycles of idle
+latency and 49.00 cycles per box, and sign-off's gate simulation passes 24 of
+24 runs at every level on the release 1.1 netlists (runs ``slice-s11``,
+``dispatch-s9``, ``top-s5``, ``topb-s5``).
 
 Scratch copies of the RTL, each with one term of a gate enable removed, were
-built and run through all twelve runs (not kept in the repository):
+built and run through all twelve runs (not kept in the repository). The first
+six rows were made on the RTL of ``5926b25``, whose reorder enable was
+``word_valid | ready | reading`` and whose box queue enable was
+``store_valid`` or any ``head_ready`` or any ``reload_pending``; the others on
+``8a9441f``:
 
 .. list-table::
    :header-rows: 1
 
    * - Term removed
-     - Runs in which the wrapper assertion fails
-   * - reorder bank ``reading``
+     - Runs in which the assertion fails
+   * - reorder bank ``reading`` (``5926b25``)
      - ``workload`` (at 1,717 ns) and ``random`` (2,476 ns); the other runs
        were not made for this copy
-   * - reorder bank ``word_valid``
+   * - reorder bank ``word_valid`` (``5926b25``)
      - all twelve
-   * - reorder bank ``ready``
+   * - reorder bank ``ready`` (``5926b25``)
      - all twelve
-   * - box queue ``store_valid``
+   * - box queue ``store_valid`` (``5926b25``)
      - all twelve
-   * - box queue ``head_ready``
+   * - box queue ``head_ready`` (``5926b25``)
      - all twelve
-   * - box queue ``reload_pending``
+   * - box queue ``reload_pending`` (``5926b25``)
      - ``fill_during_crop``, ``registers``, ``pool``, ``binding``
+   * - reorder bank ``ready & next``
+     - all twelve (wrapper assertion; ``workload`` at 1,716 ns)
+   * - box queue ``issue_want``
+     - all twelve (wrapper assertion; ``workload`` at 2,427 ns)
+   * - list gate ``box_valid``
+     - all twelve (list assertion; ``workload`` at 1,561 ns)
+   * - list gate ``issue_want``
+     - all twelve (list assertion; ``workload`` at 2,427 ns)
+   * - list gate ``retry_valid``
+     - ``fill_during_crop``, ``core_reset``, ``registers``, ``illegal``,
+       ``pool``, ``fill_rate``, ``binding``
+   * - list gate ``reload_pending``
+     - ``fill_during_crop``, ``registers``, ``pool``, ``binding``
+   * - list gate ``fetch_ready``
+     - ``fill_during_crop``, ``registers``, ``pool``, ``binding``
+
+The assertions are disabled during reset, so the list gate's ``!rst_n``
+term is judged by the bench instead: a scratch copy without it fails
+``core_reset`` (``STATUS`` read after a core reset at cycle 1,497 gives 0
+where the bench expects 2 in its low three bits) and passes the other eleven
+runs.
 
 Mutants: the release 1.1 draws keep the bars (slice 93.3% and 90%, dispatch
 and top 100%). The slice's four survivors are those of release 1.0.1; the
