@@ -116,11 +116,11 @@ mean register clock arrival as the constraints set them.
    * - Fill
      - 285 ps (the specification); the block meets 357 ps
      - 357 ps
-     - +2.85 ps, +1.55 ps (``fill_data[29]``)
+     - +7.41 ps, +7.42 ps (``fill_data[250]``)
    * - Result stream
      - 285 ps (the specification); the block meets 393 ps
      - 393 ps
-     - +9.78 ps, +8.00 ps (``res_tready``)
+     - +9.07 ps, +6.39 ps (``res_tready``)
    * - AXI4-Lite
      - 714 ps
      - 714 ps
@@ -128,8 +128,8 @@ mean register clock arrival as the constraints set them.
 
 The slacks come from ``make check-port-budgets`` and
 ``make check-port-budgets-revb`` on release 1.1's revision A layout (run
-``top-r11``) and revision B's change order on it (run ``topb-s4``). In
-revision B the result pins' wires are longer, and ``res_tready`` keeps 8.00 ps
+``top-r12``) and revision B's change order on it (run ``topb-s5``). In
+revision B the result pins' wires are longer, and ``res_tready`` keeps 6.39 ps
 of its budget. Release 1.0.1 gave +15.08 / +15.70 ps on the fill inputs and
 +5.13 / +2.69 ps on ``res_tready``. Revision A is constrained with the
 revised budgets as well, so either revision serves either SoC floorplan's
@@ -146,10 +146,13 @@ Clocks and balancing
   ``lite_clk``.
 - The timing models count from the ``clk`` and ``lite_clk`` pins and carry
   the block's clock insertion as ``max_clock_tree_path`` arcs. At the smallest
-  input slew ``clk`` has 495.24 ps (slow), 388.29 ps (typical) and 327.15 ps
-  (fast), and ``lite_clk`` 443.96 ps at the slow corner, in release 1.1
-  (release 1.0.1: 484.15, 380.74, 321.04 and 457.68 ps); the arcs are the same
-  in both revisions, whose clock trees are the same. Setup, hold and
+  input slew ``clk`` has 459.23 ps (slow), 356.80 ps (typical) and 300.06 ps
+  (fast), and ``lite_clk`` 411.34 ps at the slow corner, in revision A of
+  release 1.1 (``make handoff`` on ``top-r12``; release 1.0.1: 484.15, 380.74,
+  321.04 and 457.68 ps). Revision B's clock tree is the same cells and wires,
+  and its ``clk`` arcs are 0.35 to 0.61 ps longer (459.84, 357.26 and
+  300.41 ps), from the coupling of the rerouted result nets; ``lite_clk`` is
+  the same. Setup, hold and
   clock-to-output at the pins are therefore large numbers: the SoC's clock
   tree balances the block by these arcs, that is, it delivers the block's
   ``clk`` about that much earlier than the clock of the registers that talk
@@ -238,22 +241,22 @@ Power and IR drop (estimates)
    :header-rows: 1
 
    * - Figure
-     - Revision A (``top-s4``)
-     - Revision B (``topb-s4``)
+     - Revision A (``top-s5``)
+     - Revision B (``topb-s5``)
    * - Power at the typical corner, workload (release 1.1)
-     - 456.06 mW
-     - 456.12 mW
+     - 444.60 mW
+     - 444.66 mW
    * - The same, release 1.0.1 (``top-s2``, ``topb-s2``)
      - 636.85 mW
      - 636.91 mW
    * - Static drop in the top grid, VDD / VSS
-     - 1.215% / 1.303%
-     - 0.970% / 1.004%
+     - 1.359% / 1.359%
+     - 0.879% / 1.004%
    * - Static drop inside a partition
-     - 0.56% (slice, ``slice-s9``), 0.45% (dispatch, ``dispatch-s7``)
+     - 0.56% (slice, ``slice-s11``), 0.39% (dispatch, ``dispatch-s9``)
      - the same partitions
    * - Top and partition together (budget 3%)
-     - 1.86%
+     - 1.92%
      - 1.56%
 
 From release 1.1 every SRAM macro is clocked through a clock gate in its

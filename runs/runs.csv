@@ -105,3 +105,13 @@ release-3,level_slice,signoff,20.9,0,5.9,,0,7894,3685337
 release-3,dispatch_reorder,signoff,29.8,0,6.9,,0,5973,3685337
 release-3,crop_engine,signoff,3.4,0,8.6,,0,5731,3685337
 release-3,crop_engine_revb,signoff,3.3,0,8.6,,0,5731,3685337
+slice-r7,level_slice,route,18.0,0,7.1,,0,,8a9441f
+dispatch-r7,dispatch_reorder,route,16.5,0,4.2,,0,,8a9441f
+slice-s10,level_slice,signoff,20.9,0,5.9,,0,7894,8a9441f
+dispatch-s8,dispatch_reorder,signoff,25.7,0,5.6,,0,6031,8a9441f
+top-r12,crop_engine,route,9.4,0,10.1,,0,,8a9441f
+topb-r4,crop_engine_revb,route,8.3,0,10.1,,0,,8a9441f
+slice-s11,level_slice,signoff,20.9,0,5.9,,0,7894,8a9441f
+dispatch-s9,dispatch_reorder,signoff,25.7,0,5.6,,0,6031,8a9441f
+top-s5,crop_engine,signoff,1.5,0,7.2,,0,5951,8a9441f
+topb-s5,crop_engine_revb,signoff,1.5,0,7.3,,0,5951,8a9441f

@@ -1,48 +1,48 @@
 name,figure,value
 crop_engine,bench_cycles_per_box,49
 crop_engine,bench_first_result_latency,228
-crop_engine,cell_area_um2,5730.96
-crop_engine,core_area_um2,103944
-crop_engine,die_area_um2,175425
+crop_engine,cell_area_um2,5951.34
+crop_engine,core_area_um2,103953
+crop_engine,die_area_um2,175441
 crop_engine,excepted_endpoints,8
 crop_engine,exceptions,10
-crop_engine,hold_slack_ns,0.008605
+crop_engine,hold_slack_ns,0.007193
 crop_engine,max_delays_ns,12.142
 crop_engine,period_ns,0.714
-crop_engine,power_mw,456.061
-crop_engine,setup_slack_ns,0.00343
+crop_engine,power_mw,444.603
+crop_engine,setup_slack_ns,0.001502
 crop_engine,synth_cells,18166
 crop_engine,timed_endpoints,40990
-crop_engine,wire_length_um,594105
+crop_engine,wire_length_um,596676
 crop_engine_revb,bench_cycles_per_box,49
 crop_engine_revb,bench_first_result_latency,228
-crop_engine_revb,cell_area_um2,5730.96
-crop_engine_revb,core_area_um2,103944
-crop_engine_revb,die_area_um2,175425
+crop_engine_revb,cell_area_um2,5951.34
+crop_engine_revb,core_area_um2,103953
+crop_engine_revb,die_area_um2,175441
 crop_engine_revb,excepted_endpoints,8
 crop_engine_revb,exceptions,10
-crop_engine_revb,hold_slack_ns,0.008605
+crop_engine_revb,hold_slack_ns,0.007288
 crop_engine_revb,max_delays_ns,12.142
 crop_engine_revb,period_ns,0.714
-crop_engine_revb,power_mw,456.119
-crop_engine_revb,setup_slack_ns,0.00328
+crop_engine_revb,power_mw,444.663
+crop_engine_revb,setup_slack_ns,0.001545
 crop_engine_revb,synth_cells,18166
 crop_engine_revb,timed_endpoints,40990
-crop_engine_revb,wire_length_um,597893
+crop_engine_revb,wire_length_um,600450
 dispatch_reorder,bench_cycles_per_box,49
 dispatch_reorder,bench_first_result_latency,228
-dispatch_reorder,cell_area_um2,5972.67
-dispatch_reorder,core_area_um2,17181.8
-dispatch_reorder,die_area_um2,18564
+dispatch_reorder,cell_area_um2,6030.87
+dispatch_reorder,core_area_um2,17195.1
+dispatch_reorder,die_area_um2,18577.5
 dispatch_reorder,excepted_endpoints,0
 dispatch_reorder,exceptions,2
-dispatch_reorder,hold_slack_ns,0.006875
+dispatch_reorder,hold_slack_ns,0.005627
 dispatch_reorder,period_ns,0.714
-dispatch_reorder,power_mw,56.2916
-dispatch_reorder,setup_slack_ns,0.02984
-dispatch_reorder,synth_cells,25956
-dispatch_reorder,timed_endpoints,42050
-dispatch_reorder,wire_length_um,299816
+dispatch_reorder,power_mw,44.8603
+dispatch_reorder,setup_slack_ns,0.025671
+dispatch_reorder,synth_cells,26042
+dispatch_reorder,timed_endpoints,42052
+dispatch_reorder,wire_length_um,322424
 level_slice,bench_cycles_per_box,49
 level_slice,bench_first_result_latency,228
 level_slice,cell_area_um2,7893.93
