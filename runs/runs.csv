@@ -115,3 +115,7 @@ slice-s11,level_slice,signoff,20.9,0,5.9,,0,7894,8a9441f
 dispatch-s9,dispatch_reorder,signoff,25.7,0,5.6,,0,6031,8a9441f
 top-s5,crop_engine,signoff,1.5,0,7.2,,0,5951,8a9441f
 topb-s5,crop_engine_revb,signoff,1.5,0,7.3,,0,5951,8a9441f
+release-4,level_slice,signoff,20.9,0,5.9,,0,7894,ab20a01
+release-4,dispatch_reorder,signoff,25.7,0,5.6,,0,6031,ab20a01
+release-4,crop_engine,signoff,1.5,0,7.2,,0,5951,ab20a01
+release-4,crop_engine_revb,signoff,1.5,0,7.3,,0,5951,ab20a01

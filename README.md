@@ -13,17 +13,18 @@ macros), 75 macros in all.
 
 ## Status
 
-**Release 1.1** (RTL `8a9441f`): each SRAM macro is clocked through a clock
-gate in its wrapper, whose enable opens it only in cycles in which the macro
-may be accessed, and the box queue's list state has a gate of its own. The
-whole block draws 444.60 mW at TT on the workload (revision B 444.66 mW)
-against 636.85 mW in release 1.0.1 and the goal of 480 mW, with the same
-function cycle for cycle (records "Power breakdown of release 1.0.1" and
-"Power recovery"). Runs slice-s11, dispatch-s9, top-s5 and topb-s5 give
-SIGNOFF PASS with every own check passing; the release run from a fresh
-clone is recorded in "Release 1.1". An earlier build of release 1.1,
-commit `3685337` (run release-3, 456.06 mW), gated the macros with looser
-enables.
+**Release 1.1** is commit `ab20a01` (RTL `8a9441f`): `make -j2 signoff
+SIGNOFF_FLAGS=--release` on a fresh clone of it, with `build/` empty, gave
+SIGNOFF PASS for both partitions and both revisions of the top, with every
+own check passing (run release-4, record "Release 1.1" in `runs/`, 94 min).
+Each SRAM macro is clocked through a clock gate in its wrapper, whose enable
+opens it only in cycles in which the macro may be accessed, and the box
+queue's list state has a gate of its own. The whole block draws 444.60 mW at
+TT on the workload (revision B 444.66 mW) against 636.85 mW in release 1.0.1
+and the goal of 480 mW, with the same function cycle for cycle (records
+"Power breakdown of release 1.0.1" and "Power recovery"). Later commits
+change records and documents only. An earlier build of release 1.1, commit
+`3685337` (run release-3, 456.06 mW), gated the macros with looser enables.
 
 **Release 1.0.1** is commit `9e3a0c0` (run release-2, record "Release 1.0.1"):
 `git checkout 9e3a0c0` in a fresh clone, with `build/` empty, and `make -j2
@@ -77,7 +78,7 @@ Where a figure is the same for both revisions of the top, one value is given.
 | Change order (B) | at most 2% of the top and dispatch cells added or moved; clock tree frozen; slices untouched | 0 added, moved, resized or removed; 714 top clock cells the same; `base_layers` unchanged | `make check-revb-changes`, topb-s5 (`frozen`) |
 | Equivalence, final netlist to RTL | proved | all three levels and revision B | `make equiv-final`, `make equiv-final-crop_engine_revb` |
 | Mutants caught, default draw | the limits' bars | slice 93%, dispatch 100%, top 100% | slice-s11, dispatch-s9, top-s5; draws at seeds 2 and 3 in "Verification" |
-| Sign-off | SIGNOFF PASS | PASS at every level and for revision B | slice-s11, dispatch-s9, top-s5, topb-s5 (first build of 1.1: release-3; release 1.0.1: release-2) |
+| Sign-off | SIGNOFF PASS | PASS at every level and for revision B | slice-s11, dispatch-s9, top-s5, topb-s5, release-4 (first build of 1.1: release-3; release 1.0.1: release-2) |
 
 ## Building and testing
 
