@@ -6,6 +6,7 @@
     "rtl/common/reset_sync.sv",
     "rtl/common/sram_256x64.sv",
     "rtl/common/sram_32x46.sv",
+    "rtl/common/tie_cells.sv",
     "rtl/level_slice/*.sv",
     "rtl/dispatch_reorder/*.sv",
     "rtl/crop_engine/*.sv"

@@ -111,5 +111,14 @@ foreach box $plan_reserved {
     odb::dbObstruction_create $block $m7 [database $x0] [database $y0] [database $x1] [database $y1]
 }
 
+# REVISION CODE
+# The tie cells of ID's low byte are kept as they are, so that a metal-only
+# change can give the revision a new code by swapping their loads.
+foreach inst [$block getInsts] {
+    if {[string match u_registers.u_revision.* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 save_stage floorplan
 write_def $stage_dir/floorplan.def

@@ -45,7 +45,8 @@ module register_block
   input  logic [32*BUFFERS-1:0] buffer_origin
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h524F4931;
+  localparam logic [23:0] BLOCK_ID = 24'h524F49;
+  localparam logic [7:0]  REVISION = 8'h31;
   localparam logic [1:0]  OKAY = 2'b00;
   localparam logic [1:0]  SLVERR = 2'b10;
 
@@ -65,6 +66,7 @@ module register_block
   localparam logic [6:0] BUFFER_STATE_GROUP = 7'h04;   // words 0x20 to 0x27
   localparam logic [6:0] BUFFER_ORIGIN_GROUP = 7'h05;  // words 0x28 to 0x2F
 
+  logic [7:0]  revision;
   logic        aw_held;
   logic        w_held;
   logic [9:0]  write_word;
@@ -234,6 +236,16 @@ module register_block
     .q       (read_word)
   );
 
+  // REVISION CODE
+  // The low byte of ID comes from tie cells, so that a metal-only change can
+  // give the revision a new code.
+  tie_cells #(
+    .WIDTH (8),
+    .VALUE (REVISION)
+  ) u_revision (
+    .value (revision)
+  );
+
   // Counters and buffer words are core flops sampled directly, because the clocks are aligned.
   always_comb begin
     read_value = '0;
@@ -243,7 +255,7 @@ module register_block
       read_value = buffer_origin[32*read_word[2:0] +: 32];
     end else begin
       case (read_word)
-        ID_WORD:               read_value = BLOCK_ID;
+        ID_WORD:               read_value = {BLOCK_ID, revision};
         STATUS_WORD:           read_value = {29'd0, fill_held, core_idle, core_in_reset};
         THRESHOLD0_WORD:       read_value = threshold0;
         THRESHOLD1_WORD:       read_value = threshold1;
