@@ -262,7 +262,8 @@ Clocking
   49.7 ps in the slice (run ``slice-r7``) and by 32.6 to 34.7 ps in the
   dispatch partition (run ``dispatch-r7``, short of the 50 ps: its macro tree
   through the gates arrives later than the target before any delay stage,
-  see the run record "Power recovery") at the slow corner, and by 26.0 to
+  see the run record "Power recovery" and "Macro clock lead in the dispatch
+  partition" below) at the slow corner, and by 26.0 to
   30.3 ps and 20.5 to 21.4 ps at the fast corner, where the fast views of the
   registers and buffers shrink more than the delay stages do (release 1.0.1,
   runs ``slice-r4`` and ``dispatch-r4``: 46.7 to 51.7 and 53.0 to 58.5 ps at
@@ -377,6 +378,73 @@ every cycle in which ``ce_in`` is:
 - Scan does not observe a gate's enable other than through its macro, which is
   a black box to test, and the block has no memory test of its own: a stuck
   gate enable is a gap in test coverage (see "Test and scan").
+
+Macro clock lead in the dispatch partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 the dispatch partition's macros lead its registers by 33 to
+35 ps at the slow corner, short of the 50 ps above. Its macro tree through the
+gates already arrives later than the target before any delay stage, and the
+flow can only add delay ahead of that tree. Hold at the macro inputs still
+passes, with the flow's hold repair. This point stays open into release 1.2.
+On the rebuilt base we either meet 50 ps or derive the target again from the
+paths that the lead serves.
+
+The lead moves slack between the two kinds of path at a macro. With ``L`` the
+lead of the macro clock pin over the register at the other end of the path,
+at the corner in question:
+
+.. list-table:: Paths at a macro and the lead
+   :header-rows: 1
+
+   * - Path
+     - Check
+     - Slack
+   * - Register to macro input (address, data, write and chip enables)
+     - hold, SS and FF
+     - ``d_min + L - 50 - 8``
+   * - Register to macro input
+     - setup, SS
+     - ``714 - 21 - 50 - d_max - L``
+   * - Macro read to its capture register
+     - setup, SS
+     - ``714 - 21 - 240 - d_read - t_setup + L``
+
+Here 50 ps is the macro's input hold and setup, 8 ps and 21 ps the hold and
+setup uncertainty, 240 ps the derated clock to output of the macro,
+``d_min`` and ``d_max`` the shortest and longest delay from a register's clock
+to the macro input (early and late derate), ``d_read`` the wire and logic from
+the macro output to its capture register and ``t_setup`` that register's setup.
+
+The lead buys hold at the macro inputs and setup on the read paths, and costs
+setup on the paths into the macros. The inputs' hold sets a floor on ``L``, at
+both corners, and the lead at the fast corner is the smaller one (20.5 to
+21.4 ps in release 1.1). The inputs' setup sets a ceiling at the slow corner.
+The read paths set no bound, since every picosecond of lead adds to their
+slack. A lead below the floor is paid for in hold buffers on the input paths,
+which take setup slack from those same paths.
+
+.. list-table:: Figures for the rebuilt dispatch partition
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Lead of each macro group, SS and FF
+     - [[FIGURE: lead at SS and FF, rebuilt dispatch partition, by group]]
+   * - Shortest ``d_min`` of a macro input, SS and FF
+     - [[FIGURE: d_min at SS and FF]]
+   * - Worst setup slack of a path into a macro, SS
+     - [[FIGURE: worst setup slack into a dispatch macro]]
+   * - Worst setup slack of a macro read path, SS
+     - [[FIGURE: worst setup slack of a dispatch read path]]
+   * - Hold buffers on macro input paths
+     - [[FIGURE: hold buffers at the dispatch macro inputs]]
+   * - Floor and ceiling of ``L`` from the figures above
+     - [[FIGURE: floor and ceiling of the lead, SS and FF]]
+
+If the rebuilt partition meets 50 ps, the point closes on that run. If not,
+the target becomes the window between floor and ceiling, stated here with
+those figures.
 
 Budgets
 -------
