@@ -591,7 +591,8 @@ Cells and area
 The estimate is about 0.14 um2 a cell plus 10% for scan, which is 0.154 um2 a cell.
 Utilization is the standard-cell area (taps and scan flops included, before
 clock tree and repair) over the area of the placement rows, measured by the project's own
-script at the floorplan. The area of each level below is the plan's
+script at the floorplan. From release 1.2 it is measured before the spares are
+placed (see "Spare cells"). The area of each level below is the plan's
 estimate, and the table after it gives what the layout measured.
 
 .. list-table:: Macro sizes
@@ -824,10 +825,14 @@ in ``core_registers``). Release 1.1 gates the largest group:
   strobe from the register block carried across the partition ports, which
   adds ports. The copies draw about 0.6 mW (0.13% of the block), and they stay
   open. The slice's 0.12 mW is spread over small groups and stays open too.
+  Release 1.2 leaves both as they are, for the same reasons.
 
 Both revisions of the top carry the goal ``power_mw`` at most 480 in their
 sign-off configurations. The figures that release 1.1 reached are in its run
-record ("Power recovery").
+record ("Power recovery"). Release 1.2 keeps the goal in all four revisions.
+Its spare flops are clocked every cycle and add about 1 mW (estimate), and its
+spare gates are static (see "Spare cells"). The rebuilt base draws
+[[FIGURE: whole-block power at TT on the workload, release 1.2, A and B]].
 
 The static drop of 3% on each rail is shared between the levels, because their
 drops add. Each partition may drop 1.5% from its M6 pins, and the top grid
@@ -905,7 +910,7 @@ own), the spine is 57.51 um high, and the channels between partitions are
   revision the result stream pins sit on the east edge beside the north-east
   pocket.
 - The north-east pocket holds only the result stream's port registers and
-  buffers.
+  buffers and, from release 1.2, spare groups (see "Spare cells").
 
 Test and scan
 -------------
@@ -923,11 +928,181 @@ Test and scan
   gated clock runs during shift.
 - Each level has eight chains, inserted after synthesis. Its RTL declares
   ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]``.
+- From release 1.2 the spare flops of each level are on its chains like any
+  other scan flop (see "Spare cells").
 - At the top, chain k runs from ``scan_in[k]`` through the top's own segment
   and then through chain k of each partition from west to east, to
   ``scan_out[k]``. A lockup latch sits at each partition exit, because the
   levels' clock insertion delays differ.
 - The ``lite_clk`` flops form their own segment behind a lockup latch.
+
+Spare cells
+-----------
+
+Release 1.1 has no spare cells, so any change of function would need new base
+masks. From release 1.2 every level carries spare cells in its base layers, so
+that a later change of function can be made in metal alone. The spares leave
+the function of release 1.1 as it is. Release 1.2 rebuilds every level with
+them, and then makes the first such change on both revisions of the top (see
+"Metal revisions").
+
+Groups
+~~~~~~
+
+Spares come in groups of a fixed mix of the kit's RVT cells
+(``*_ASAP7_75t_R``). Every level holds standard groups. The top also holds six
+field groups beside the register block and the event counters, where late
+changes of function are most likely. The field's mix leans on NOR3, because
+the count flops give only ``QN``, so the first level of an "all ones" tree
+over a count must be NOR-type.
+
+.. list-table:: Mix of a spare group
+   :header-rows: 1
+
+   * - Cell
+     - Standard group
+     - Field group (top only)
+   * - ``INVx2``
+     - 2
+     - 2
+   * - ``BUFx2``
+     - 2
+     - 2
+   * - ``NAND2x1``
+     - 2
+     - 2
+   * - ``NOR2x1``
+     - 2
+     - 2
+   * - ``NAND3x1``
+     - 1
+     - 2
+   * - ``NOR3x1``
+     - 1
+     - 6
+   * - ``NAND4xp75``
+     - 1
+     - 2
+   * - ``AND2x2``
+     - 1
+     - 2
+   * - ``OR2x2``
+     - 1
+     - 2
+   * - ``AOI22x1``
+     - 1
+     - 1
+   * - ``OAI22x1``
+     - 1
+     - 1
+   * - ``XOR2x1``
+     - 1
+     - 1
+   * - ``SDFHx1`` (scan flop)
+     - 2
+     - 2
+   * - Cells, ties aside
+     - 18
+     - 27
+   * - Inputs tied low
+     - 38
+     - 64
+
+- Every gate input and every spare flop's ``D`` is tied low, and every output
+  is left open.
+- Each group has ``TIELOx1`` cells of its own, and a tie net has at most 16
+  loads, so a standard group needs at least three ties and a field group at
+  least four. The constraints set no fanout limit, so the limit of 16 is the
+  project's own.
+- Every spare's instance name starts with ``spare_`` and its group's index:
+  ``spare_gNNN_`` in a standard group, ``spare_fNNN_`` in a field group.
+- The gates and ties are ``dont_touch``, so repair never sizes, moves or
+  removes them. The flops are not, so that the chains and the clock tree can
+  take them.
+
+Regions and placement
+~~~~~~~~~~~~~~~~~~~~~
+
+Spares stand only on rows that hold logic.
+
+.. list-table:: Spare regions by level
+   :header-rows: 1
+
+   * - Level
+     - Rows that take spares
+     - Groups
+     - Spare cells, area
+   * - ``level_slice``
+     - The band between the bank blocks and the spine edge, the gaps between
+       the blocks and the strips beside them. The 10 um pin channels inside
+       the blocks have no rows and take none.
+     - [[FIGURE: standard groups in the slice]]
+     - [[FIGURE: slice spare count and area]]
+   * - ``dispatch_reorder``
+     - The rows of the strip.
+     - [[FIGURE: standard groups in the dispatch partition]]
+     - [[FIGURE: dispatch spare count and area]]
+   * - ``crop_engine``
+     - The spine and the north-east pocket, and the six field groups beside
+       the register block and the event counters.
+     - [[FIGURE: standard groups in the top]], 6 field
+     - [[FIGURE: top spare count and area]]
+
+The scan stage places the spares by script after the first global placement
+(at the top, after the port registers are legalized) and before the chains
+are stitched. The script picks group centres on the rows by a greedy cover of
+the registers' places, so that every register lies within 20 um (Manhattan)
+of a centre at that stage. It then adds groups over the logic area until the
+spares are about 1.5% of the level's standard cells. Each group's cells are
+set at its centre, legalized and fixed (``FIRM``), so later placement works
+round them. The cover is drawn at 20 um, inside the 30 um of the rule below,
+because the registers still move in the later placement and repair.
+
+Density rule
+~~~~~~~~~~~~
+
+Every register, that is every flop or latch that is not a spare, lies within
+30 um (Manhattan) of the centre of a complete group, one that still holds
+every cell of its mix. ``scripts/check_spares.py`` checks this on the placed
+and on the routed DEF of every level, prints the largest distance and fails
+above 30 um. It runs with the floorplan checks (``make check-floorplans``),
+and so in CI.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop is a scan flop on a chain, with ``SE`` on ``scan_en``, ``SI``
+stitched like any other flop and ``D`` tied low. Its ``CLK`` is joined to the
+level's root clock net before the tree is built, so the tree makes it a sink
+on an ungated leaf. A change that uses a spare flop as a register therefore
+adds no clock sink, and the register stays scanned. In functional mode a
+spare flop drives nothing, so the equivalence checks see registers that
+nothing reads (see "Verification", "Spare cells").
+
+Revision code
+~~~~~~~~~~~~~
+
+The low byte of ``ID`` comes from eight tie cells of the kit kept as instances
+(``rtl/common/tie_cells.sv``, instance ``u_registers.u_revision``,
+``VALUE`` 8'h31): ``TIEHIx1`` on bits 0, 4 and 5 and ``TIELOx1`` on the
+others. Synthesis keeps them (``dont_touch``), and the top's floorplan stage
+marks them ``dont_touch`` in the layout. A metal change gives the revision a
+new code by swapping the loads of two tie cells, with no spare used. In A1 and
+B1 bits 0 and 1 trade their tie cells' loads, so ``ID`` reads 0x524F4932.
+
+Utilization, area and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Starting utilization is measured as before, on the swapped netlist before
+  the spares are placed, so the targets of 63% and 62% keep their meaning.
+- The scan stage reports the spares' count and area on their own, in
+  ``build/LEVEL/scan/spares.txt``.
+- The spare gates are static, with every input tied, and draw leakage only.
+- The spare flops are clocked every cycle and add about 1 mW to the block
+  (estimate; [[FIGURE: spare flops' power at TT on the workload, by level]]).
+- Every limit of release 1.1 holds on the rebuilt base, the 480 mW power goal
+  included, and revision B is rebuilt by its change order on the new
+  revision A.
 
 Resets and errors
 -----------------
