@@ -829,7 +829,7 @@ in ``core_registers``). Release 1.1 gates the largest group:
 
 Both revisions of the top carry the goal ``power_mw`` at most 480 in their
 sign-off configurations. The figures that release 1.1 reached are in its run
-record ("Power recovery"). Release 1.2 keeps the goal in all four revisions.
+record ("Power recovery"). Release 1.2 keeps the goal on the rebuilt base.
 Its spare flops are clocked every cycle and add about 1 mW (estimate), and its
 spare gates are static (see "Spare cells"). The rebuilt base draws
 [[FIGURE: whole-block power at TT on the workload, release 1.2, A and B]].
