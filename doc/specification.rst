@@ -182,7 +182,8 @@ Top logic
   as synchronous, quasi-static signals. Event counters count in the core
   domain, because a one-cycle core event can fall between ``lite_clk`` edges,
   and are read through a copy loaded on the core cycles aligned with
-  ``lite_clk``.
+  ``lite_clk``. In revisions A1 and B1 the two error counters saturate (see
+  "Metal revisions").
 - Reset synchronizers for ``rst_n`` and ``lite_rst_n``, two flops each.
 
 ``dispatch_reorder``
@@ -1180,6 +1181,147 @@ the north edge nearest the port register or buffer that its net reaches, and
 one more M5 strap pair at the pocket's east end keeps the static drop there
 within its share, which the longer result wires would otherwise exceed (see
 "Implementation", Revision B).
+
+Metal revisions
+---------------
+
+Release 1.2 makes the block's first change of function as a metal-only change
+order on both base revisions of the top. Revision A1 is made on revision A
+and revision B1 on revision B, by the same script. Both keep the base masks of
+A and B, which are one set, and change only metal and via masks.
+
+.. list-table:: Revisions of the top
+   :header-rows: 1
+
+   * - Revision
+     - Made from
+     - Result stream pins
+     - ``ID``
+     - Error counters
+     - Sign-off configuration
+   * - A
+     - the flow
+     - east edge
+     - 0x524F4931
+     - wrap
+     - ``crop_engine``
+   * - B
+     - change order on A
+     - north edge
+     - 0x524F4931
+     - wrap
+     - ``crop_engine_revb``
+   * - A1
+     - change order on A
+     - east edge
+     - 0x524F4932
+     - saturate
+     - ``crop_engine_eco1``
+   * - B1
+     - change order on B
+     - north edge
+     - 0x524F4932
+     - saturate
+     - ``crop_engine_revb_eco1``
+
+The change
+~~~~~~~~~~
+
+In A1 and B1 ``ILLEGAL_COUNT`` and ``FILL_ERROR_COUNT`` saturate at
+0xFFFFFFFF instead of wrapping. An error count that wraps can read as fewer
+errors than occurred, while a saturated one tells software that the count is
+no longer exact. ``BOX_COUNT``, ``PACKET_COUNT`` and ``TILE_COUNT`` still wrap,
+``rst_n`` still clears all five, and ``ID`` reads 0x524F4932 (see "Revision
+code").
+
+Each error counter gets a flag register (``high_ones`` in ``event_counter``,
+with the parameter ``SATURATE`` set) that loads ``&count[31:1]`` in every
+cycle on the ungated clock. The counter's clock gate enable becomes
+
+``((step != 0) & !(flag & count[0])) | !rst_n``
+
+This is exact because the step is one bit. A count of 0xFFFFFFFF in this cycle
+was 0xFFFFFFFE or 0xFFFFFFFF in the last, so the flag is set whenever the
+count is saturated, and the gate then stays closed for a step. After a reset
+the flag may be stale for a cycle, but ``count[0]`` is then 0, so the next
+event is still counted. The wide compare gets a full cycle into a flop
+instead of sitting on the enable path, which launches from the gated clock and
+must settle before the gate's own clock pin. The patched RTL has the same flag
+register, so the equivalence checker sees the same registers on both sides.
+
+Netlist
+~~~~~~~
+
+The change order ``eco/eco1.tcl``, the same script for A1 and B1, builds each
+counter's new logic from spares:
+
+.. list-table:: Spares used by one error counter
+   :header-rows: 1
+
+   * - Function
+     - Logic
+     - Spares
+   * - Partial ANDs of count bits 31:1
+     - a NOR3 over the ``QN`` of each three bits, and an INV on the ``QN`` of
+       the last bit, give eleven partial ANDs
+     - 10 ``NOR3x1``, 1 ``INVx2``
+   * - Flag ``D``
+     - NAND4 over partials 1 to 4, NAND4 over 5 to 8, NAND3 over 9 to 11, and
+       a NOR3 of the three
+     - 2 ``NAND4xp75``, 1 ``NAND3x1``, 1 ``NOR3x1``
+   * - Flag
+     - a spare flop, already on an ungated leaf; its ``QN`` is the flag
+       inverted
+     - 1 ``SDFHx1``
+   * - Allowance ``!(flag & count[0]) | !rst_n``
+     - NOR2 of the flag's and bit 0's ``QN``, then NAND2 with the core reset
+       in its released sense; or OR2 of the same two, then OR2 with the reset
+       in its asserted sense, whichever sense of the reset's buffer tree lies
+       nearest
+     - 2 (``NOR2x1`` and ``NAND2x1``, or two ``OR2x2``)
+   * - Enable
+     - AND2 of the old enable and the allowance drives the gate's ``ENA``
+     - 1 ``AND2x2``
+   * - Total
+     -
+     - 18 gates and one flop
+
+The old enable is ``(step != 0) | !rst_n``, and its AND with the allowance is
+the enable above. The two counters take 36 gates and two flops. No spare used
+lies farther than 30 um from the pins that it joins, and the script refuses
+one that does. The ``ID`` code takes no spare: the script swaps the loads of
+the tie cells of bits 0 and 1.
+
+What the change order may do
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- It runs on the base revision's routed database, and make applies the RTL
+  and testbench change (``eco/eco1.patch``) to a copy, so the base RTL, its
+  scripts and ``tb/`` stay as they are and make still rebuilds A and B.
+- It finds the spares by query near the counters' registers, disconnects the
+  used spares' tie inputs, connects them, cuts and reconnects the changed
+  nets, and routes only the changed nets again.
+- No cell is added, moved, resized or removed. Ports, clock tree, placement,
+  base layers and outline stay as the base revision has them, and only the
+  netlist and the wires change. The partitions are untouched.
+- Each used count bit gains a load, which slows the counter's increment and
+  register read paths, and no cell may be resized to recover it.
+- The sign-off configurations ``crop_engine_eco1`` and
+  ``crop_engine_revb_eco1`` include the same locked limits, with a
+  ``[frozen]`` table whose start is the base revision's routed database and
+  with targets of their own.
+- The change's netlist is proved equivalent to the patched RTL, and the base
+  netlist to the unpatched RTL.
+
+Before the base is accepted, the change is tried on a scratch copy of the
+rebuilt revision A, mapped, routed and extracted. The trial reports the spares
+used, the farthest one, the slack of the flag and enable paths at SS and FF
+with OCV, and the slew on the count nets:
+[[FIGURE: trial of the change on the rebuilt revision A, with its run]]. If
+it fails, the spare field is changed, not the change.
+
+The tests of the change are described in "Verification" ("Saturating error
+counters").
 
 Protocol models
 ---------------
