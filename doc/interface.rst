@@ -237,8 +237,8 @@ in reset, ``awready``, ``wready`` and ``arready`` are low and ``bvalid`` and
    * - 0x000
      - ``ID``
      - RO
-     - 0x524F4931
-     - Block identifier
+     - 0x524F4931 (A, B), 0x524F4932 (A1, B1)
+     - Block identifier, [7:0] revision code (see "Revisions")
    * - 0x004
      - ``STATUS``
      - RO
@@ -288,12 +288,13 @@ in reset, ``awready``, ``wready`` and ``arready`` are low and ``bvalid`` and
      - ``ILLEGAL_COUNT``
      - RO
      - 0
-     - Error packets of illegal boxes taken by the consumer
+     - Error packets of illegal boxes taken by the consumer; saturates in A1
+       and B1
    * - 0x040
      - ``FILL_ERROR_COUNT``
      - RO
      - 0
-     - Framing errors on the fill port
+     - Framing errors on the fill port; saturates in A1 and B1
    * - 0x080 + 4b
      - ``BUFFER_STATE[b]``
      - RO
@@ -306,12 +307,44 @@ in reset, ``awready``, ``wready`` and ``arready`` are low and ``bvalid`` and
      - 0
      - [15:0] origin x, [31:16] origin y
 
-The five counters are 32 bits, wrap, count in the core domain and are cleared
-by ``rst_n``. ``FILL_ERROR_COUNT`` adds one for each beat with a framing error,
+The five counters are 32 bits, count in the core domain and are cleared by
+``rst_n``. ``BOX_COUNT``, ``PACKET_COUNT`` and ``TILE_COUNT`` wrap in every
+revision. ``ILLEGAL_COUNT`` and ``FILL_ERROR_COUNT`` wrap in revisions A and B
+and saturate in A1 and B1 (see "Revisions"). ``FILL_ERROR_COUNT`` adds one for each beat with a framing error,
 including a beat 0 with ``fill_last`` high; dropped beats are not counted.
 ``STATUS[1]`` reads 1 while the core is in reset, and otherwise only once the
 core and its port pipelines have been empty for three cycles. Unused bits read as zero. ``BUFFER_STATE`` and ``BUFFER_ORIGIN``
 read their reset values while the core is in reset and after it.
+
+Revisions
+~~~~~~~~~
+
+The block is delivered in four revisions. B differs from A only in the
+places of the result stream's pins, and A1 and B1 differ from A and B only in
+the two error counters and the revision code. Software tells the function
+apart by ``ID[7:0]``. A and B, and likewise A1 and B1, behave the same at every
+port and register, so software need not tell them apart and cannot.
+
+.. list-table:: ``ID`` and error counters by revision
+   :header-rows: 1
+
+   * - Revision
+     - ``ID``
+     - ``ILLEGAL_COUNT``, ``FILL_ERROR_COUNT``
+   * - A, B
+     - 0x524F4931
+     - wrap from 0xFFFFFFFF to 0
+   * - A1, B1
+     - 0x524F4932
+     - saturate at 0xFFFFFFFF
+
+In A1 and B1 an error counter steps by one for each event up to 0xFFFFFFFF
+and then holds that value at every further event. A read of 0xFFFFFFFF
+therefore means that at least that many events occurred, and the count is no
+longer exact. ``rst_n`` clears a saturated counter to 0 like any other, and a
+cycle in which the reset and an event meet leaves 0. The first event after
+the reset ends counts 1. ``lite_rst_n`` does not clear the counters in any
+revision.
 
 Scan ports
 ----------
