@@ -712,6 +712,20 @@ and top 100%). The slice's four survivors are those of release 1.0.1; the
 row_odd survivor is now reported on the net name of a wrapper's ``rst_n``
 port, which synthesis gives to the slice's reset net.
 
+Patched testbench (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revisions A1 and B1 change the RTL and the testbench through the patch
+``eco/eco1.patch``, which make applies to a copy. ``tb/`` and
+``tests/cases/golden`` stay as they are, so A and B run the bench of release
+1.1 unchanged. The patched bench keeps its twelve runs. Its ``registers`` run
+reads ``ID`` as 0x524F4932 and checks the ordinary counting of
+``ILLEGAL_COUNT`` and ``FILL_ERROR_COUNT``, which is the same as before below
+0xFFFFFFFF. The other eleven runs are those of the base bench.
+
+[[RUN: the patched bench's twelve runs on the patched RTL, with cycles and
+result]]
+
 Core resets and the slice's latency assertion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1212,6 +1226,67 @@ byte for byte to the one before the assertion. The draw was not repeated with
 the assertion: mutant runs simulate a netlist that Yosys writes without
 assertions, so the mutant stays a survivor, with the reason above.
 
+Saturating error counters
+-------------------------
+
+The top-level testbench cannot reach saturation. An error counter needs
+2^32 - 2 events after a reset to reach 0xFFFFFFFE, about 4.3e9 error events,
+while the bench has at most twelve runs of seconds and may not reach inside
+the design. Saturation is therefore tested below the top by a short
+simulation of the project's own, ``eco/saturation_tb.sv``, in two forms:
+
+- ``make check-saturation-rtl`` runs it on the patched counter's RTL
+  (``event_counter`` with ``SATURATE`` set).
+- ``make check-saturation-crop_engine_eco1`` and
+  ``make check-saturation-crop_engine_revb_eco1`` run it on the counter logic
+  that ``eco/extract_counter.py`` takes from the final netlist of each change,
+  so that the spares as they were wired are simulated.
+
+The stimulus, with the count checked against the expected value at every
+edge:
+
+#. The count is loaded with 0xFFFFFFFD.
+#. Two steps give 0xFFFFFFFE and 0xFFFFFFFF.
+#. Further steps leave 0xFFFFFFFF.
+#. A one-cycle ``rst_n`` while saturated clears the count to 0.
+#. ``rst_n`` is asserted with a step in the same cycle, which leaves 0.
+#. Steps after the reset count again from 0.
+
+A step in the first cycle after a reset while saturated meets a stale flag,
+still 1 from the saturated count, with ``count[0]`` at 0, and must be
+counted.
+
+.. list-table:: Saturation runs
+   :header-rows: 1
+
+   * - Target
+     - Logic simulated
+     - Result
+   * - ``check-saturation-rtl``
+     - patched ``event_counter``
+     - [[RUN: check-saturation-rtl, result]]
+   * - ``check-saturation-crop_engine_eco1``
+     - counter logic of A1's final netlist
+     - [[RUN: check-saturation-crop_engine_eco1, result]]
+   * - ``check-saturation-crop_engine_revb_eco1``
+     - counter logic of B1's final netlist
+     - [[RUN: check-saturation-crop_engine_revb_eco1, result]]
+
+Seen to fail
+~~~~~~~~~~~~
+
+- On the base netlist the simulation fails, because the count wraps from
+  0xFFFFFFFF to 0 at the next step. This is the test seen failing on a bad
+  input. [[RUN: base netlist run, with the failing cycle and value]]
+- ``tests/faults/drop_saturation.patch`` drops the saturation term. It is a
+  ``[[fault]]`` entry of both change configurations, ``crop_engine_eco1`` and
+  ``crop_engine_revb_eco1``, and must fail this simulation in both.
+  [[RUN: the fault entry in both configurations, result]]
+- Mutants in the saturation logic cannot be caught by the top-level bench,
+  which never saturates a counter. Each one is shown failing this
+  simulation. [[FIGURE: the mutants of the saturation logic and the step at
+  which each fails]]
+
 Scan and reset simulations
 --------------------------
 
@@ -1285,7 +1360,10 @@ the 218 ``lite_clk`` flops behind their lockup latch), then chain ``k`` of
 each entered through a scan gate and followed by its lockup latch and scan
 gate. Every chain of every level shifted its sequence out unchanged after
 exactly its length, the top's last on the layout of ``f7c97fc``, after its
-ECO stage (build 474 s).
+ECO stage (build 474 s). From release 1.2 the chains also hold each level's
+spare flops, so they are longer:
+[[FIGURE: chains, flops a chain and scan flops of each release 1.2 level, with
+the run]].
 
 .. list-table:: Run times of the scan shift (shared machine, four build threads)
    :header-rows: 1
@@ -1381,3 +1459,41 @@ Each check was run once on a broken copy of a ``level_slice`` netlist:
   matched.
 - With the reset input of ``u_results.write_pointer[0]`` tied high in the
   synthesized netlist, ``res_valid`` read X from the first cycle after reset.
+
+Spare cells
+-----------
+
+``scripts/check_spares.py`` holds every level to the density rule of the
+specification ("Spare cells"): every register that is not a spare lies within
+30 um (Manhattan) of the centre of a complete group. It reads the placed and
+the routed DEF of each level, prints the largest distance and fails above
+30 um. It runs with the floorplan checks (``make check-floorplans``), and so
+in CI.
+
+.. list-table:: Largest distance from a register to a complete group
+   :header-rows: 1
+
+   * - Level
+     - Placed
+     - Routed
+   * - ``level_slice``
+     - [[FIGURE: slice, placed]]
+     - [[FIGURE: slice, routed]]
+   * - ``dispatch_reorder``
+     - [[FIGURE: dispatch, placed]]
+     - [[FIGURE: dispatch, routed]]
+   * - ``crop_engine``
+     - [[FIGURE: top, placed]]
+     - [[FIGURE: top, routed]]
+
+The check was seen to fail on a routed DEF with a group's cells removed.
+[[FIGURE: level, group removed and the distance printed]]
+
+The spare flops are on the chains and clocked, but drive nothing in
+functional mode. The equivalence checks (the base netlists against the
+unpatched RTL, A1 and B1 against the patched RTL), the four-state check and
+the scan shift all see them, the first two as registers that nothing reads
+and the scan shift as scan flops on the chains.
+[[SETTING: the setting that admits the unused spare flops in each of these
+checks, and its outcome]] Any setting that admits them is an exemption,
+listed with the reason that they drive nothing.
