@@ -15,6 +15,14 @@ A third round, on the plan's power recovery for release 1.1, gave rows 17 to
 "Macro clock gates", and "Power and IR drop") with the requirements and the
 plan as its only other inputs, and gave rows 21 to 30; it found no cycle in
 which the enable table lets ``ce_in`` be asserted with the gate closed.
+A fifth round reviewed the plan for release 1.2 (spare cells and the first
+metal-only change) with the requirements and the released design, and gave
+rows 31 to 33. It rechecked without a fault the counter with the step gated
+ahead of the OR with ``!rst_n`` (it saturates, still clears on reset, and the
+other counters still wrap), the ``ID`` change as a swap of two tie
+connections, the frozen keep list for a change that only rewires, scan and
+four-state with the spare flops, revision B's change budget, and the outlines,
+die-area goals and power with the always-clocked spare flops (about 1 mW).
 
 The last column says whether the fix is shown to hold in the design, by which
 test or run, and with what result. The testbench results are those of its
@@ -401,3 +409,56 @@ their run in the run table.
      - sign-off slack
      - open for test coverage (no memory test); shown for timing (dispatch
        setup +25.7 ps, ``dispatch-s9``).
+   * - 31
+     - Saturation is never simulated. To see 0xFFFFFFFE, 0xFFFFFFFF and a
+       hold, the testbench needs 2^32 - 2 error events (about 4.3e9 cycles),
+       but it has at most twelve runs of seconds and may not reach inside the
+       design or override a parameter. A mutant that removes the saturation
+       term survives, and equivalence only matches the netlist to a patched
+       RTL that nothing has checked.
+     - serious
+     - A short simulation of the project's own (``eco/saturation_tb.sv``) on
+       the patched counter's RTL and on the counter logic of each change's
+       final netlist: from 0xFFFFFFFD through saturation, a reset while
+       saturated, a reset with a step, and counting again from 0. The
+       patched testbench keeps twelve runs and reads the new ``ID``.
+     - ``make check-saturation-rtl``, ``check-saturation-crop_engine_eco1``,
+       ``check-saturation-crop_engine_revb_eco1``; the base netlist;
+       ``tests/faults/drop_saturation.patch`` as a ``[[fault]]`` of
+       ``crop_engine_eco1`` and ``crop_engine_revb_eco1``; the patched bench
+     - [[RUN: the three targets, the base netlist run, the fault entry in
+       both configurations and the patched bench, with results]]
+   * - 32
+     - A 32-input AND in front of the counter's clock gate enable misses the
+       clock at SS and needs about four times the spares within 30 um. The
+       path launches from the gated clock, about 100 ps after the gate's
+       clock pin, and has about 500 ps after uncertainty, enable setup and
+       OCV. Clock to output, five levels of tree, the step gate and the OR,
+       over 30 um of wire a level, take about 700 ps (estimate). 64 two-input
+       gates for two counters need half of the top's spares, spread about
+       150 um along the spine.
+     - serious
+     - A flag register per counter loads ``&count[31:1]`` every cycle on the
+       ungated clock, and the enable becomes
+       ``((step != 0) & !(flag & count[0])) | !rst_n``, exact because the
+       step is one bit. The patched RTL has the same register. The top holds
+       six field groups, with 3- and 4-input gates, beside the register
+       block and the counters.
+     - trial of the change on a scratch copy of the rebuilt revision A (spares
+       used, farthest spare, flag and enable slack at SS and FF with OCV,
+       count-net slew); sign-off of ``crop_engine_eco1`` and
+       ``crop_engine_revb_eco1``
+     - [[RUN: the trial and the sign-off runs of A1 and B1, with the
+       farthest spare and the flag and enable slack]]
+   * - 33
+     - The slice's 10 um pin channels have no rows, so no spare can stand
+       there, and the registers nearest the macros must be served from the
+       rows round the blocks.
+     - moderate
+     - Spares go in the band toward the spine, the gaps between the macro
+       blocks and the strips beside them. ``scripts/check_spares.py``
+       reports the largest distance from any register to a complete group
+       and fails above 30 um.
+     - ``make check-floorplans`` on the placed and routed DEF of every level;
+       the check seen failing on a routed DEF with a group's cells removed
+     - [[RUN: the floorplan checks of each level, with the largest distance]]
