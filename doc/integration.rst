@@ -2,10 +2,11 @@ Integration
 ===========
 
 ``crop_engine`` is a hard block of 592.38 x 296.19 um (175,457 um2) on ASAP7
-with 75 SRAM macros inside. The SoC carries one. It is delivered in two
-revisions that differ only in where the result stream's pins stand; the SoC
-takes the one that matches its floorplan. These notes say what the chip team
-must provide and observe around the block. The ports, registers, formats and
+with 75 SRAM macros inside. The SoC carries one. It is delivered in four
+revisions. A and B differ only in where the result stream's pins stand, and
+the SoC takes the one that matches its floorplan. A1 and B1 are metal-only
+changes of A and B in which two error counters saturate. These notes say what
+the chip team must provide and observe around the block. The ports, registers, formats and
 rules are defined in "Crop engine interface", and the design in "Crop engine
 specification".
 
@@ -17,29 +18,61 @@ Revisions
 
    * - Revision
      - Result stream pins
+     - ``ID``
      - How it is made
      - Sign-off
    * - A
      - east edge, north end, beside the north-east pocket
-     - the flow from synthesis (``make``), layout of ``f7c97fc`` on the RTL
-       of ``31a1e34``
-     - ``signoff/crop_engine.toml``, SIGNOFF PASS (run ``top-s2``)
+     - 0x524F4931
+     - the flow from synthesis (``make``), with the spare cells of release
+       1.2 in every level
+     - ``signoff/crop_engine.toml``, [[RUN: release 1.2 sign-off of A]]
    * - B
      - north edge, east half, above the north-east pocket
+     - 0x524F4931
      - the change order in ``eco/`` on revision A's routed top
        (``build/crop_engine_revb``): the 165 pins move, their nets and the
        wires that an added M5 strap pair at the pocket's east end met are
        routed again; no cell is added, moved, resized or removed, and the
        clock tree is revision A's (``make check-revb-changes``)
-     - ``signoff/crop_engine_revb.toml``, SIGNOFF PASS (run ``topb-s2``)
+     - ``signoff/crop_engine_revb.toml``, [[RUN: release 1.2 sign-off of B]]
+   * - A1
+     - as A
+     - 0x524F4932
+     - the change order ``eco/eco1.tcl`` on revision A's routed top: spare
+       cells wired as the saturating error counters, two tie cells' loads
+       swapped, only the changed nets routed again
+     - configuration ``crop_engine_eco1``, [[RUN: sign-off of A1]]
+   * - B1
+     - as B
+     - 0x524F4932
+     - the same change order on revision B's routed top
+     - configuration ``crop_engine_revb_eco1``, [[RUN: sign-off of B1]]
 
-The RTL, the netlist and the partitions are the same in both revisions, and
-both are constrained by the same SDC, which carries the revised budgets.
-Revision B is a metal-only change of revision A: the same cells, fillers and
-taps stand in the same places, so only metal and via masks differ and the
-base masks serve both. Sign-off's ``frozen`` check of revision B keeps
-``base_layers`` with the ports, netlist, clock tree, placement and outline
-(run ``topb-f1`` in "crop_engine revision B").
+The RTL, the netlist and the partitions are the same in A and B, and both are
+constrained by the same SDC, which carries the revised budgets. Revision B is
+a metal-only change of revision A: the same cells, fillers and taps stand in
+the same places, so only metal and via masks differ and the base masks serve
+both. Sign-off's ``frozen`` check of revision B keeps ``base_layers`` with the
+ports, netlist, clock tree, placement and outline (run ``topb-f1`` in
+"crop_engine revision B").
+
+A1 and B1 share these base masks as well and change only metal and vias.
+Their change uses spare cells that every level carries in its base layers
+from release 1.2, and adds, moves, resizes and removes no cell. The
+partitions are untouched, so all four revisions hold the same partition
+layouts. In A1 and B1 ``ILLEGAL_COUNT`` and ``FILL_ERROR_COUNT`` saturate at
+0xFFFFFFFF instead of wrapping, and ``ID`` reads 0x524F4932 ("Crop engine
+interface", Revisions).
+
+Software tells the function apart by ``ID[7:0]``: 0x31 in A and B, 0x32 in A1
+and B1. A and B (and A1 and B1) behave the same at every port and register,
+so software need not tell them apart.
+
+For integration nothing changes at the pins between a base revision and its
+metal revision: A1 has A's pins and B1 has B's, with the same ports, layers
+and budgets. Each revision has its own hand-off views (see "Hand-off views"),
+since its netlist and wires differ.
 
 Pins by edge
 ------------
@@ -133,7 +166,9 @@ revision B the result pins' wires are longer, and ``res_tready`` keeps 6.39 ps
 of its budget. Release 1.0.1 gave +15.08 / +15.70 ps on the fill inputs and
 +5.13 / +2.69 ps on ``res_tready``. Revision A is constrained with the
 revised budgets as well, so either revision serves either SoC floorplan's
-timing; only the pin places differ.
+timing; only the pin places differ. A1 and B1 keep the budgets of A and B.
+The slacks of release 1.2 are
+[[FIGURE: port slack of A, B, A1 and B1, release 1.2, with the runs]].
 
 Clocks and balancing
 --------------------
@@ -259,6 +294,12 @@ Power and IR drop (estimates)
      - 1.92%
      - 1.56%
 
+Release 1.2 adds spare cells to every level. The spare gates are static, and
+the spare flops are clocked every cycle and add about 1 mW (estimate). The
+rebuilt block draws [[FIGURE: power at TT on the workload, release 1.2, A, B,
+A1 and B1]], with a static drop of [[FIGURE: static drop, release 1.2, top
+and partitions]].
+
 From release 1.1 every SRAM macro is clocked through a clock gate in its
 wrapper, open only in cycles in which the macro may be accessed (and in scan
 shift), so the block's power depends on its traffic more than before: the
@@ -281,8 +322,10 @@ Hand-off views
 --------------
 
 ``make handoff`` builds what is missing and collects each revision's views in
-a folder of its own, ``build/handoff/revision_a`` and
-``build/handoff/revision_b``, each with ``SHA256SUMS`` over its files.
+a folder of its own, each with ``SHA256SUMS`` over its files:
+``build/handoff/revision_a`` and ``build/handoff/revision_b`` for A and B, and
+``build/handoff/[[FOLDER: A1's hand-off folder]]`` and
+``build/handoff/[[FOLDER: B1's hand-off folder]]`` for A1 and B1.
 
 .. list-table:: Views of each revision
    :header-rows: 1
@@ -293,10 +336,11 @@ a folder of its own, ``build/handoff/revision_a`` and
    * - Layout, with the partitions' layouts merged in
      - ``crop_engine.gds``
      - ``build/crop_engine/final.gds`` (A), ``build/crop_engine_revb/final.gds``
-       (B)
+       (B), [[FOLDER: build folders of A1 and B1]] (A1, B1)
    * - Routed layout
      - ``crop_engine.def``
-     - the top's ECO stage (A), the change order (B)
+     - the top's ECO stage (A), the change order (B), the metal change order
+       (A1, B1)
    * - Abstract of the block
      - ``crop_engine.lef``
      - the routed database, M1 to M9 obstructed where used, with the SoC's M7
@@ -308,14 +352,14 @@ a folder of its own, ``build/handoff/revision_a`` and
        its own, from the functional constraints without their driving cells
    * - Routed netlists of the top and of each partition
      - ``crop_engine.v``, ``level_slice.v``, ``dispatch_reorder.v``
-     - the levels' route stages; the partitions' are the same in both sets
+     - the levels' route stages; the partitions' are the same in every set
    * - Parasitics of the top and of each partition
      - ``crop_engine.spef``, ``level_slice.spef``, ``dispatch_reorder.spef``
      - the levels' timing stages
    * - Constraints, functional and scan shift
      - ``constraints/crop_engine_func.sdc``, ``crop_engine_shift.sdc``,
        ``common.sdc``
-     - kept in the repository, the same for both revisions
+     - kept in the repository, the same for A and B
 
 The constraints source ``common.sdc`` and the SDC procedures of the sign-off
 command, which set the port delays from the mean clock arrival, so a flow that
