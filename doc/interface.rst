@@ -288,13 +288,13 @@ in reset, ``awready``, ``wready`` and ``arready`` are low and ``bvalid`` and
      - ``ILLEGAL_COUNT``
      - RO
      - 0
-     - Error packets of illegal boxes taken by the consumer; saturates in A1
-       and B1
+     - Error packets of illegal boxes taken by the consumer (saturates in
+       A1 and B1)
    * - 0x040
      - ``FILL_ERROR_COUNT``
      - RO
      - 0
-     - Framing errors on the fill port; saturates in A1 and B1
+     - Framing errors on the fill port (saturates in A1 and B1)
    * - 0x080 + 4b
      - ``BUFFER_STATE[b]``
      - RO

@@ -1100,7 +1100,7 @@ Utilization, area and power
   ``build/LEVEL/scan/spares.txt``.
 - The spare gates are static, with every input tied, and draw leakage only.
 - The spare flops are clocked every cycle and add about 1 mW to the block
-  (estimate; [[FIGURE: spare flops' power at TT on the workload, by level]]).
+  (estimate, [[FIGURE: spare flops' power at TT on the workload, by level]]).
 - Every limit of release 1.1 holds on the rebuilt base, the 480 mW power goal
   included, and revision B is rebuilt by its change order on the new
   revision A.
@@ -1270,14 +1270,14 @@ counter's new logic from spares:
        a NOR3 of the three
      - 2 ``NAND4xp75``, 1 ``NAND3x1``, 1 ``NOR3x1``
    * - Flag
-     - a spare flop, already on an ungated leaf; its ``QN`` is the flag
+     - a spare flop, already on an ungated leaf, whose ``QN`` is the flag
        inverted
      - 1 ``SDFHx1``
    * - Allowance ``!(flag & count[0]) | !rst_n``
      - NOR2 of the flag's and bit 0's ``QN``, then NAND2 with the core reset
-       in its released sense; or OR2 of the same two, then OR2 with the reset
-       in its asserted sense, whichever sense of the reset's buffer tree lies
-       nearest
+       in its released sense, or else OR2 of the same two, then OR2 with the
+       reset in its asserted sense, whichever sense of the reset's buffer tree
+       lies nearest
      - 2 (``NOR2x1`` and ``NAND2x1``, or two ``OR2x2``)
    * - Enable
      - AND2 of the old enable and the allowance drives the gate's ``ENA``
