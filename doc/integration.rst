@@ -3,12 +3,12 @@ Integration
 
 ``crop_engine`` is a hard block of 592.38 x 296.19 um (175,457 um2) on ASAP7
 with 75 SRAM macros inside. The SoC carries one. It is delivered in four
-revisions. A and B differ only in where the result stream's pins stand, and
-the SoC takes the one that matches its floorplan. A1 and B1 are metal-only
-changes of A and B in which two error counters saturate. These notes say what
-the chip team must provide and observe around the block. The ports, registers, formats and
-rules are defined in "Crop engine interface", and the design in "Crop engine
-specification".
+revisions. A and B differ only in where the result stream's pins stand, and the
+SoC takes the one that matches its floorplan. A1 and B1 are metal-only changes
+of A and B in which two error counters saturate. These notes say what the chip
+team must provide and observe around the block. The ports, registers, formats
+and rules are defined in "Crop engine interface", and the design in "Crop
+engine specification".
 
 Revisions
 ---------

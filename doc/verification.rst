@@ -1463,12 +1463,10 @@ Each check was run once on a broken copy of a ``level_slice`` netlist:
 Spare cells
 -----------
 
-``scripts/check_spares.py`` holds every level to the density rule of the
-specification ("Spare cells"): every register that is not a spare lies within
-30 um (Manhattan) of the centre of a complete group. It reads the placed and
-the routed DEF of each level, prints the largest distance and fails above
-30 um. It runs with the floorplan checks (``make check-floorplans``), and so
-in CI.
+``scripts/check_spares.py`` holds the placed and the routed DEF of every
+level to the density rule of the specification ("Spare cells", Density rule),
+with the floorplan checks and so in CI. It prints the largest distance from a
+register to a complete group.
 
 .. list-table:: Largest distance from a register to a complete group
    :header-rows: 1
