@@ -1156,7 +1156,8 @@ Revised floorplan
 -----------------
 
 The SoC's floorplan revision moves the crop consumer, and both revisions are
-delivered. In the revised one the result stream pins move to the east half of
+delivered, each with its metal revision from release 1.2 (see "Metal
+revisions"). In the revised one the result stream pins move to the east half of
 the north edge, above the north-east pocket, with an input and output delay of
 393 ps, and the fill port's delay rises to 357 ps.
 
