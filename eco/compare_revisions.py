@@ -104,6 +104,8 @@ def main():
     parser.add_argument("--partition", action="append", default=[], help="DEF of a partition whose instances count "
                         "in the budget and which the change leaves as it is")
     parser.add_argument("--budget", type=float, default=2.0, help="added and moved instances, in percent")
+    parser.add_argument("--metal-only", action="store_true", help="no instance may be added, removed, moved or "
+                        "resized, as in a change on the same base masks")
     args = parser.parse_args()
 
     tcl = tkinter.Tcl()
@@ -143,6 +145,10 @@ def main():
     print(f"added and moved: {changed} of {total} cells, {share:.3f} % (budget {args.budget} %)")
     if share > args.budget:
         faults.append(f"{changed} added and moved instances are {share:.3f} %, over the budget of {args.budget} %")
+    if args.metal_only:
+        for kind, names in (("added", added), ("removed", removed), ("moved", moved), ("resized", resized)):
+            if names:
+                faults.append(f"{len(names)} instances {kind} in a metal-only change, such as {names[0]}")
 
     # CLOCK CELLS
     cells_before, leaves_before = clock_cells(before, before_nets, outputs)
