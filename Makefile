@@ -12,6 +12,7 @@ rtl_files = $(shell $(PYTHON) -c 'import glob, json, sys; print(" ".join(f for p
 -include flow/layout.mk
 -include flow/crop_engine/top.mk
 -include eco/revb.mk
+-include eco/eco1.mk
 -include flow/checks_timing.mk
 -include flow/checks.mk
 -include tb/bench.mk
