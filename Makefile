@@ -84,7 +84,7 @@ model golden:
 endif
 
 clean:
-	rm -rf $(addprefix build/,$(LEVELS)) build/crop_engine_revb build/signoff_*
+	rm -rf $(addprefix build/,$(LEVELS)) build/crop_engine_revb build/eco1 build/signoff_*
 
 # CONTINUOUS INTEGRATION
 # The README's test command: specification checks, testbench, and the flow at full size.

@@ -29,3 +29,24 @@ eco1_bench_settings = BENCH_DIR=$(ECO1_BENCH) BENCH_BIN=$(ECO1_BENCH)/obj/Vcrop_
 
 bench-eco1: $(ECO1_STAMP)
 	$(MAKE) --no-print-directory bench $(eco1_bench_settings)
+
+# SATURATION TEST
+# The testbench runs on the patched counter's RTL, and on the logic of both
+# error counters cut from a top netlist: NAME stands for
+# build/crop_engine_NAME/route/final.v, and base for build/crop_engine.
+SATURATION = build/eco1/saturation
+SATURATION_COUNTERS = illegal fill_error
+SATURATION_BENCH = eco/saturation_tb.sv
+saturation_netlist = $(if $(filter base,$(1)),build/crop_engine/route/final.v,build/crop_engine_$(1)/route/final.v)
+
+$(SATURATION)/rtl/files.f: $(ECO1_STAMP) eco/saturation_rtl.sv $(SATURATION_BENCH)
+	mkdir -p $(@D)
+	printf '%s\n' $(ECO1_SOURCE)/tb/models/ICGx2_ASAP7_75t_R.v $(ECO1_SOURCE)/rtl/common/clock_gate.sv \
+	  $(ECO1_SOURCE)/rtl/crop_engine/event_counter.sv eco/saturation_rtl.sv $(SATURATION_BENCH) > $@
+
+# $(call saturation_extract,NAME,COUNTER) writes one counter's logic, its wrapper and its file list.
+# The netlist is not a prerequisite, so that a check never starts the layout; a missing one fails.
+saturation_extract = $(PYTHON) eco/extract_counter.py --netlist $(call saturation_netlist,$(1)) --counter $(2) \
+  --bench $(SATURATION_BENCH) --out $(SATURATION)/$(1)/$(2)
+
+include tools/saturation.mk
