@@ -13,6 +13,8 @@ rtl_files = $(shell $(PYTHON) -c 'import glob, json, sys; print(" ".join(f for p
 -include flow/crop_engine/top.mk
 -include eco/revb.mk
 -include eco/eco1.mk
+-include eco/eco1_layout.mk
+-include tools/eco1.mk
 -include flow/checks_timing.mk
 -include flow/checks.mk
 -include tb/bench.mk
@@ -21,8 +23,9 @@ rtl_files = $(shell $(PYTHON) -c 'import glob, json, sys; print(" ".join(f for p
 .PHONY: all synth early check-lock signoff-ci signoff clean bench model golden ci
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 
-# Every result that the checkout can build: both revisions of the top
-all: synth layout layout-crop_engine layout-crop_engine_revb
+# Every result that the checkout can build: the two base revisions of the top
+# and their metal revisions
+all: synth layout layout-crop_engine layout-crop_engine_revb layout-crop_engine_eco1 layout-crop_engine_revb_eco1
 
 # SYNTHESIS
 synth: $(addprefix synth-,$(LEVELS))
@@ -56,18 +59,21 @@ signoff-ci:
 SIGNOFF_JOBS ?= 6
 # SIGNOFF_FLAGS=--release applies the release bars to every run
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS = $(LEVELS) crop_engine_revb
+SIGNOFF_CONFIGS = $(LEVELS) crop_engine_revb $(ECO1_REVISIONS)
 REVB_CHECKS = check-floorplan-crop_engine_revb check-revb-changes equiv-final-crop_engine_revb \
     scan-shift-crop_engine_revb flat-timing-revb check-port-budgets-revb check-ir-split-revb
 .PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 
-signoff: signoff-crop_engine signoff-crop_engine_revb
+# The metal revisions are judged after both base revisions, two side by side.
+signoff: signoff-crop_engine_eco1 signoff-crop_engine_revb_eco1
 	$(MAKE) scan-shift four-state flat-timing check-targets
 	$(MAKE) $(REVB_CHECKS)
+	$(MAKE) $(ECO1_SIGNOFF_CHECKS)
 
 signoff-level_slice signoff-dispatch_reorder: all
 signoff-crop_engine: all signoff-level_slice signoff-dispatch_reorder
 signoff-crop_engine_revb: all layout-crop_engine_revb signoff-level_slice signoff-dispatch_reorder
+signoff-crop_engine_eco1 signoff-crop_engine_revb_eco1: all signoff-crop_engine signoff-crop_engine_revb eco1-source
 
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_$*
@@ -84,7 +90,8 @@ model golden:
 endif
 
 clean:
-	rm -rf $(addprefix build/,$(LEVELS)) build/crop_engine_revb build/eco1 build/signoff_*
+	rm -rf $(addprefix build/,$(LEVELS)) build/crop_engine_revb $(addprefix build/,$(ECO1_REVISIONS)) build/eco1 \
+	    build/signoff_*
 
 # CONTINUOUS INTEGRATION
 # The README's test command: specification checks, testbench, and the flow at full size.

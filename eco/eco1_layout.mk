@@ -12,10 +12,11 @@ ECO1_PINS_crop_engine_revb_eco1 = $(REVB_SETTINGS)
 
 # The own checks that make signoff runs on each metal revision
 ECO1_REVISION_CHECKS = check-floorplan check-eco1-changes eco1-paths equiv-final scan-shift flat-timing \
-    check-port-budgets check-ir-split check-saturation
-ECO1_SIGNOFF_CHECKS = $(foreach revision,$(ECO1_REVISIONS),$(addsuffix -$(revision),$(ECO1_REVISION_CHECKS)))
+    check-port-budgets check-ir-split
+ECO1_SIGNOFF_CHECKS = $(foreach revision,$(ECO1_REVISIONS),$(addsuffix -$(revision),$(ECO1_REVISION_CHECKS))) \
+    check-saturation-rtl check-saturation-eco1 check-saturation-revb_eco1 check-saturation-base-fails
 
-.PHONY: $(addprefix layout-,$(ECO1_REVISIONS)) $(ECO1_SIGNOFF_CHECKS)
+.PHONY: $(addprefix layout-,$(ECO1_REVISIONS)) $(foreach revision,$(ECO1_REVISIONS),$(addsuffix -$(revision),$(ECO1_REVISION_CHECKS)))
 
 # $(call eco1_rules,REVISION) gives one metal revision's rules.
 define eco1_rules

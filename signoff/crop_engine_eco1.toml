@@ -101,3 +101,11 @@ reason = "the register port ignores address bits 1:0 and does not check the prot
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at each partition exit on every chain, and behind the lite_clk segment of chain 0"
+
+# The saturation term dropped from the patch: the patched bench cannot reach
+# saturation, so only the own saturation test catches it
+[[fault]]
+patch = "tests/faults/drop_saturation.patch"
+build = "make eco1-source"
+command = "make check-saturation-rtl"
+says = "SATURATION FAIL"
