@@ -79,6 +79,10 @@ $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_$*
 
 # TESTS AND MODEL
+# The kit's tie cells that the RTL instantiates get models of their own beside
+# the testbench's.
+BENCH_MODELS += $(sort $(wildcard tests/models/*.v))
+
 ifeq ($(wildcard tb/bench.mk),)
 bench:
 	@echo "bench: tb/bench.mk is missing" >&2; exit 1

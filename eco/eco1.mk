@@ -24,7 +24,7 @@ $(ECO1_STAMP): $(ECO1_PATCH) $(ECO1_ORIGINALS)
 # The base's rules from tb/bench.mk, run on the patched copy in a build folder
 # of its own
 eco1_bench_settings = BENCH_DIR=$(ECO1_BENCH) BENCH_BIN=$(ECO1_BENCH)/obj/Vcrop_engine_tb \
-  BENCH_SOURCES="$(sort $(wildcard $(ECO1_SOURCE)/tb/models/*.v)) $(call rtl_files,crop_engine_eco1) \
+  BENCH_SOURCES="$(sort $(wildcard $(ECO1_SOURCE)/tb/models/*.v)) $(sort $(wildcard tests/models/*.v)) $(call rtl_files,crop_engine_eco1) \
   $(ECO1_SOURCE)/tb/crop_engine_tb.sv"
 
 bench-eco1: $(ECO1_STAMP)

@@ -6,7 +6,6 @@ module tie_cells #(
   output logic [WIDTH-1:0] value
 );
 
-`ifdef SYNTHESIS
   for (genvar i = 0; i < WIDTH; i++) begin : g_bit
     if (VALUE[i]) begin : g_high
       (* dont_touch = "true" *)
@@ -20,8 +19,5 @@ module tie_cells #(
       );
     end
   end
-`else
-  assign value = VALUE;
-`endif
 
 endmodule
