@@ -81,9 +81,11 @@ runs/crop_engine_revb_route.png: $(REVB)/route/routed.ppm flow/crop_engine/pictu
 
 # CHECKS
 # The floorplan check with revision B's pin groups
-check-floorplan-crop_engine_revb: $(REVB)/route/final.def scripts/check_top_floorplan.py $(REVB_SETTINGS)
+check-floorplan-crop_engine_revb: $(REVB)/route/final.def scripts/check_top_floorplan.py $(REVB_SETTINGS) \
+    scripts/check_spares.py
 	$(PYTHON) scripts/check_top_floorplan.py --def $< --settings $(REVB_SETTINGS) > $(REVB)/route/final.check.txt; \
-	  status=$$?; tail -1 $(REVB)/route/final.check.txt; exit $$status
+	  status=$$?; tail -1 $(REVB)/route/final.check.txt; [ $$status -eq 0 ] || exit $$status
+	$(PYTHON) scripts/check_spares.py --level crop_engine --def $<
 
 # Added, moved, resized and removed cells against the 2% budget of the top's and
 # the dispatch partition's instances, and every clock cell of both revisions

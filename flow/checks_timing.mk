@@ -73,10 +73,12 @@ check-floorplans:
 	  for stage in place/placed route/final; do \
 	    $(PYTHON) scripts/check_floorplan.py --level $$level --def build/$$level/$$stage.def \
 	        --start-def build/$$level/scan/swapped.def || status=1; \
+	    $(PYTHON) scripts/check_spares.py --level $$level --def build/$$level/$$stage.def || status=1; \
 	  done; \
 	done; \
 	for stage in place/placed route/final; do \
 	  $(PYTHON) scripts/check_top_floorplan.py --def build/$(CHECK_TOP)/$$stage.def || status=1; \
+	  $(PYTHON) scripts/check_spares.py --level $(CHECK_TOP) --def build/$(CHECK_TOP)/$$stage.def || status=1; \
 	done; \
 	exit $$status
 

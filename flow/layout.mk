@@ -22,10 +22,28 @@ $(addprefix place-,$(LAYOUT_LEVELS)): place-%: build/%/place/placed.def
 $(addprefix route-,$(LAYOUT_LEVELS)): route-%: build/%/route/final.def
 
 # The placement is held to the floorplan targets, and the routed layout again,
-# which adds its wires to the check of layers.
-$(addprefix check-floorplan-,$(LAYOUT_LEVELS)): check-floorplan-%: build/%/place/placed.def build/%/route/final.def
+# which adds its wires to the check of layers. Both are held to the spare
+# groups' reach.
+$(addprefix check-floorplan-,$(LAYOUT_LEVELS)): check-floorplan-%: build/%/place/placed.def build/%/route/final.def \
+    scripts/check_spares.py
 	$(PYTHON) scripts/check_floorplan.py --level $* --def build/$*/place/placed.def --start-def build/$*/scan/swapped.def
 	$(PYTHON) scripts/check_floorplan.py --level $* --def build/$*/route/final.def --start-def build/$*/scan/swapped.def
+	$(PYTHON) scripts/check_spares.py --level $* --def build/$*/place/placed.def
+	$(PYTHON) scripts/check_spares.py --level $* --def build/$*/route/final.def
+
+# The spare check fails on a copy of the routed slice without the spares near
+# one register, on a DEF without spares and on a file that is no DEF.
+SPARE_CASES = build/checks/spares
+.PHONY: check-spares-fault
+check-spares-fault: build/level_slice/route/final.def build/level_slice/floorplan/floorplan.odb \
+    scripts/check_spares.py tests/cases/spares/clear_spares.py
+	mkdir -p $(SPARE_CASES)
+	$(PYTHON) tests/cases/spares/clear_spares.py --def $< --radius 40 --output $(SPARE_CASES)/cleared.def
+	for case in $(SPARE_CASES)/cleared.def build/level_slice/floorplan/floorplan.def /dev/null; do \
+	  if $(PYTHON) scripts/check_spares.py --level level_slice --def $$case; then \
+	    echo "check-spares-fault: the check passed $$case"; exit 1; \
+	  fi; \
+	done
 
 # Every stage's result is kept, since the next run starts from it.
 .NOTINTERMEDIATE: $(foreach level,$(LAYOUT_LEVELS),$(addprefix build/$(level)/, \
@@ -53,7 +71,7 @@ build/%/taps/taps.odb: build/%/power/power.odb flow/scripts/taps.tcl
 	$(call pnr_stage,$*,taps,taps)
 
 build/%/scan/scan.odb build/%/scan/swapped.def &: build/%/taps/taps.odb flow/scripts/scan.tcl \
-    scripts/utilization.py
+    scripts/utilization.py flow/scripts/spares.tcl scripts/spare_sites.py
 	rm -f build/$*/scan/runtime.txt
 	$(call pnr_stage,$*,scan,scan)
 

@@ -91,3 +91,37 @@ set scan_flop_pattern SDFH*
 set scan_chains 8
 set scan_band 10.0
 set scan_not_last {*stage1_n*}
+
+# SPARE CELLS
+# A group is a fixed mix of RVT cells (role, master, count) set out over a few
+# rows about its centre, for later changes of function in metal alone.
+set spare_group_mix {
+    inv   INVx2_ASAP7_75t_R     2
+    buf   BUFx2_ASAP7_75t_R     2
+    nand2 NAND2x1_ASAP7_75t_R   2
+    nor2  NOR2x1_ASAP7_75t_R    2
+    nand3 NAND3x1_ASAP7_75t_R   1
+    nor3  NOR3x1_ASAP7_75t_R    1
+    nand4 NAND4xp75_ASAP7_75t_R 1
+    and2  AND2x2_ASAP7_75t_R    1
+    or2   OR2x2_ASAP7_75t_R     1
+    aoi22 AOI22x1_ASAP7_75t_R   1
+    oai22 OAI22x1_ASAP7_75t_R   1
+    xor2  XOR2x1_ASAP7_75t_R    1
+    flop  SDFHx1_ASAP7_75t_R    2
+}
+set spare_group_rows 4
+# Every input of a spare is tied low by a tie cell of its group. The constraints
+# set no fanout limit, so the flow holds each tie net to 16 loads of its own.
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 16
+# Groups are sited on the first placement so that every register lies within the
+# cover radius of a centre, and every place on the rows within the row radius.
+# The floorplan check holds the placed and routed layouts to the register
+# distance. The row radius leaves room under it for the group's legalization
+# and the spacing of the places that the cover samples.
+set spare_cover_radius 20.0
+set spare_row_radius 26.0
+set spare_register_distance 30.0
+set spare_share 1.5   ;# percent of the area of the level's standard cells
+set spare_register_masters {DFF* SDF* DHL* DLL*}

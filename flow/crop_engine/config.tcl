@@ -165,3 +165,35 @@ set port_hold_margin 20
 # Fill cells within 5 um of each cell on a path under the margins make room.
 set eco_setup_margin 8
 set eco_window 5
+
+# SPARE CELLS
+# A denser field stands beside the event counters and the register block's read
+# path, where changes of function are most likely. The count flops give only
+# QN, so a wide AND over a count starts with NOR gates, and NOR3 leads the mix.
+# Each anchor names the instances that its field groups stand nearest, with
+# their number.
+set spare_field_mix {
+    nor3  NOR3x1_ASAP7_75t_R    6
+    nand4 NAND4xp75_ASAP7_75t_R 2
+    nand3 NAND3x1_ASAP7_75t_R   2
+    nor2  NOR2x1_ASAP7_75t_R    2
+    nand2 NAND2x1_ASAP7_75t_R   2
+    inv   INVx2_ASAP7_75t_R     2
+    buf   BUFx2_ASAP7_75t_R     2
+    and2  AND2x2_ASAP7_75t_R    2
+    or2   OR2x2_ASAP7_75t_R     2
+    aoi22 AOI22x1_ASAP7_75t_R   1
+    oai22 OAI22x1_ASAP7_75t_R   1
+    xor2  XOR2x1_ASAP7_75t_R    1
+    flop  SDFHx1_ASAP7_75t_R    2
+}
+set spare_field_anchors {
+    u_core_registers.u_illegal_count.*    2
+    u_core_registers.u_fill_error_count.* 2
+    u_registers.u_read_data.*             2
+}
+# The saturating error counters take these spares each, within the reach of
+# every flop of the counter and of its clock gate.
+set spare_change_counters {u_core_registers.u_illegal_count u_core_registers.u_fill_error_count}
+set spare_change_cells {nor3 11 nand4 2 nand3 1 nor2 1 nand2 1 or2 2 inv 1 and2 1 flop 1}
+set spare_change_reach 30.0

@@ -148,6 +148,40 @@ foreach inst [dict values $port_flops] {
 }
 puts "scan: [dict size $port_flops] port registers locked beside their pins, $anchored of them anchored by the settings"
 
+# SPARE CELLS
+# As in the partitions, from the legal first placement, with the field beside
+# the event counters and the register block's read path. The spare flops join
+# the clk segments below.
+source flow/scripts/spares.tcl
+write_spare_inventory $stage_dir/spare_inventory.txt
+exec python3 scripts/spare_sites.py --level $level --inventory $stage_dir/spare_inventory.txt \
+    --output $stage_dir/spare_sites.tcl >@ stdout
+source $stage_dir/spare_sites.tcl
+insert_spares $spare_cells
+detailed_placement
+foreach inst [spare_instances] {
+    $inst setPlacementStatus FIRM
+}
+report_spares $stage_dir/spares.txt $spare_groups {*}$spare_level_cells
+
+# The flops and clock gates of the field's anchors are locked where they stand.
+# Left free, the counters moved about 35 um east in the timing-driven placement,
+# away from their field.
+set locked 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|ICG)} [[$inst getMaster] getName]] || [$inst getPlacementStatus] eq "LOCKED"} {
+        continue
+    }
+    foreach {pattern count} $spare_field_anchors {
+        if {[string match $pattern [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            incr locked
+            break
+        }
+    }
+}
+puts "scan: $locked registers and clock gates locked beside the spare field"
+
 # CLOCK DOMAINS
 # A flop's domain is the port that its clock comes from, through clock gates,
 # buffers and inverters.

@@ -26,10 +26,12 @@ route-crop_engine: $(TOP_BUILD)/route/final.def
 
 # The placement is held to the floorplan and scan targets, and the routed layout
 # again, which adds its wires to the check of layers.
-check-floorplan-crop_engine: $(TOP_BUILD)/place/placed.def $(TOP_BUILD)/route/final.def scripts/check_top_floorplan.py
+check-floorplan-crop_engine: $(TOP_BUILD)/place/placed.def $(TOP_BUILD)/route/final.def scripts/check_top_floorplan.py \
+    scripts/check_spares.py
 	for stage in place/placed route/final; do \
 	  $(PYTHON) scripts/check_top_floorplan.py --def $(TOP_BUILD)/$$stage.def > $(TOP_BUILD)/$$stage.check.txt; \
 	  status=$$?; tail -1 $(TOP_BUILD)/$$stage.check.txt; [ $$status -eq 0 ] || exit $$status; \
+	  $(PYTHON) scripts/check_spares.py --level crop_engine --def $(TOP_BUILD)/$$stage.def || exit 1; \
 	done
 
 # PARTITION VIEWS
@@ -66,7 +68,8 @@ $(TOP_BUILD)/taps/taps.odb: $(TOP_BUILD)/power/power.odb flow/scripts/taps.tcl
 	rm -f $(TOP_BUILD)/taps/runtime.txt
 	$(call pnr_stage,crop_engine,taps,taps)
 
-$(TOP_BUILD)/scan/scan.odb: $(TOP_BUILD)/taps/taps.odb flow/crop_engine/scan.tcl scripts/utilization.py
+$(TOP_BUILD)/scan/scan.odb: $(TOP_BUILD)/taps/taps.odb flow/crop_engine/scan.tcl scripts/utilization.py \
+    flow/scripts/spares.tcl scripts/spare_sites.py
 	rm -f $(TOP_BUILD)/scan/runtime.txt
 	$(call top_stage,scan,flow/crop_engine/scan.tcl)
 

@@ -73,6 +73,16 @@ puts [format "cts: %d macro clock pins, %d of them behind %d clock gates" [lleng
 
 # TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# The root buffer moves beside the clock pin, so that the wire to the tree's
+# first level hangs on the root and not on the top's leaf that drives the pin.
+# The tree builder may leave the root far inside: 30 um in one slice build,
+# where the pin's load rose from 5.9 to 9.6 fF and the top's tree came out
+# 37 ps deeper.
+set root [[lindex [$clock_net getITerms] 0] getInst]
+set pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+$root setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+detailed_placement
 set clock_tree_built 1
 estimate_parasitics -placement
 read_constraints

@@ -60,6 +60,25 @@ exec python3 scripts/utilization.py --def $stage_dir/swapped.def --target $utili
 # FIRST PLACEMENT
 global_placement -density $place_density
 
+# SPARE CELLS
+# Groups are sited from the registers of this placement, legalized first,
+# since the placer leaves the macros' output registers in the pin channels,
+# which have no rows. The spares are set FIRM once legal, so that no later
+# placement moves them, and their flops are stitched into the chains below
+# like any other.
+detailed_placement
+source flow/scripts/spares.tcl
+write_spare_inventory $stage_dir/spare_inventory.txt
+exec python3 scripts/spare_sites.py --level $level --inventory $stage_dir/spare_inventory.txt \
+    --output $stage_dir/spare_sites.tcl >@ stdout
+source $stage_dir/spare_sites.tcl
+insert_spares $spare_cells
+detailed_placement
+foreach inst [spare_instances] {
+    $inst setPlacementStatus FIRM
+}
+report_spares $stage_dir/spares.txt $spare_groups {*}$spare_level_cells
+
 # CHAINS
 # Flops are ordered along a serpentine of horizontal bands over the die and cut into
 # equal chains. A chain never ends on a synchronizer's first stage.
