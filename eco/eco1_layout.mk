@@ -9,6 +9,8 @@ ECO1_BASE_crop_engine_eco1 = $(TOP_BUILD)
 ECO1_BASE_crop_engine_revb_eco1 = $(REVB)
 ECO1_PINS_crop_engine_eco1 =
 ECO1_PINS_crop_engine_revb_eco1 = $(REVB_SETTINGS)
+ECO1_HANDOFF_crop_engine_eco1 = revision_a1
+ECO1_HANDOFF_crop_engine_revb_eco1 = revision_b1
 
 # The own checks that make signoff runs on each metal revision
 ECO1_REVISION_CHECKS = check-floorplan check-eco1-changes eco1-paths equiv-final scan-shift flat-timing \
@@ -81,6 +83,12 @@ build/$(1)/views/fast.lib: build/$(1)/route/route.odb build/$(1)/timing/final.sp
 build/$(1)/views/soc.lef: build/$(1)/views/abstract.lef build/$(1)/route/final.def flow/crop_engine/soc_abstract.py \
     scripts/check_top_floorplan.py
 	$(PYTHON) flow/crop_engine/soc_abstract.py --lef $$< --def build/$(1)/route/final.def --output $$@
+
+# Hand-off set beside the base revisions' (see the top's make include)
+.PHONY: handoff-$(1)
+handoff: handoff-$(1)
+handoff-$(1): $(call handoff_top_files,build/$(1)) $(HANDOFF_PARTITION_FILES) $(HANDOFF_CONSTRAINTS)
+	$$(call handoff_set,$(HANDOFF)/$(ECO1_HANDOFF_$(1)),build/$(1))
 
 # CHECKS
 # The floorplan check with the base revision's pin groups
