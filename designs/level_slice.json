@@ -26,6 +26,9 @@
       "rtl/common/sram_32x46.sv",
       "rtl/dispatch_reorder/*.sv",
       "rtl/crop_engine/*.sv",
+      "rtl/common/tie_cells.sv",
+      "tests/models/TIEHIx1_ASAP7_75t_R.v",
+      "tests/models/TIELOx1_ASAP7_75t_R.v",
       "tb/crop_engine_tb.sv"
     ],
     "inc": [],
