@@ -13,7 +13,9 @@ $(ECO1_SYNTH)/synth.v: $(ECO1_STAMP) constraints/crop_engine_func.sdc constraint
 	grep -h 'FLOW-04[012]' $(@D)/synth.log || true
 
 # Each metal revision's final netlist against the patched RTL, with the patched
-# synthesis as hints, in the revision's own folder
+# synthesis as hints, in the revision's own folder. The spare flop that became
+# each counter's flag takes the flag register's name in the checker's copy,
+# since the checker finds no relation for an unreset register of another name.
 .PHONY: $(addprefix equiv-final-,$(ECO1_REVISIONS))
 $(addprefix equiv-final-,$(ECO1_REVISIONS)): equiv-final-%: build/%/route/final.v $(ECO1_SYNTH)/synth.v \
     tools/eqcheck_final.yaml tools/equivalence_netlist.py
@@ -23,8 +25,11 @@ $(addprefix equiv-final-,$(ECO1_REVISIONS)): equiv-final-%: build/%/route/final.
 	  $(addprefix --remove-port ,$(EQCHECK_SCAN_OUTPUTS)) -o $(build_dir)/$*/eqcheck_final/in/ref.v \
 	  --findings $(build_dir)/$*/eqcheck_final/ref.findings $(call rtl_files,crop_engine_eco1) \
 	  > $(build_dir)/$*/eqcheck_final/ref.log 2>&1 || { tail -20 $(build_dir)/$*/eqcheck_final/ref.log; exit 1; }
-	$(PYTHON) tools/equivalence_netlist.py --top crop_engine $(foreach cell,$(EQCHECK_PHYSICAL_CELLS),--drop-cell '$(cell)') \
-	    $(addprefix --remove-port ,$(EQCHECK_SCAN_OUTPUTS)) --reference $(ECO1_SYNTH)/synth.v \
+	renames=$$(awk '$$2 == "flag" {sub(":", "", $$1); sub(",", "", $$3); \
+	    printf "--rename %s=u_core_registers.u_%s.g_saturate.high_ones$$_DFF_P_ ", $$3, $$1}' build/$*/route/change.txt); \
+	  test $$(echo "$$renames" | grep -o -- --rename | wc -l) -eq 2 || { echo "no two flag registers in build/$*/route/change.txt"; exit 1; }; \
+	  $(PYTHON) tools/equivalence_netlist.py --top crop_engine $(foreach cell,$(EQCHECK_PHYSICAL_CELLS),--drop-cell '$(cell)') \
+	    $(addprefix --remove-port ,$(EQCHECK_SCAN_OUTPUTS)) --reference $(ECO1_SYNTH)/synth.v $$renames \
 	    build/$*/route/final.v $(build_dir)/$*/eqcheck_final/in/netlist.v
 	cp -r $(ECO1_SYNTH)/stages $(build_dir)/$*/eqcheck_final/in/stages
 	$(call eqcheck_job,tools/eqcheck_final.yaml,crop_engine,$(build_dir)/$*/eqcheck_final/job.yaml)

@@ -166,6 +166,8 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[], metavar="PORT")
     parser.add_argument("--restore-pin", action="append", default=[], metavar="CELL/PIN")
     parser.add_argument("--reference", metavar="NETLIST")
+    parser.add_argument("--rename", action="append", default=[], metavar="CELL=NAME",
+                        help="gives a cell the name of the reference's register that it stands for")
     parser.add_argument("input")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -189,6 +191,19 @@ def main():
     kept = [token for token in words(header)[2:] if token not in "(),;" and token not in removed]
     netlist.statements[netlist.header] = header[:header.index("module")] + f"module {args.top} (" + \
         ",\n    ".join(kept) + ");"
+
+    # REGISTER NAMES
+    # A spare flop that a change order made into a register takes the name of
+    # the register that it stands for, so that the checker can pair them.
+    for item in args.rename:
+        cell, _, name = item.partition("=")
+        if cell not in netlist.instances or not name:
+            fail(f"--rename {item}: no cell {cell}")
+        index = netlist.instances[cell][1]
+        statement = netlist.statements[index]
+        start = statement.index(cell)
+        netlist.statements[index] = statement[:start] + "\\" + name + " " + statement[start + len(cell):]
+        print(f"equivalence_netlist: {cell} named {name}")
 
     # COPY WITHOUT PHYSICAL CELLS
     # A removed output stays as a wire, so that the cells that drove it keep their net.
