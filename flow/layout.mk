@@ -15,7 +15,8 @@ layout: $(addprefix layout-,$(LAYOUT_LEVELS))
 $(addprefix layout-,$(LAYOUT_LEVELS)): layout-%: build/%/final.gds build/%/timing/final.spef \
     build/%/place/placed.png build/%/place/congestion.png build/%/route/routed.png \
     build/%/views/slow.lib build/%/views/typical.lib build/%/views/fast.lib build/%/views/abstract.lef \
-    build/%/macro_gates/SS.txt build/%/macro_gates/FF.txt check-floorplan-%
+    build/%/macro_gates/SS.txt build/%/macro_gates/FF.txt build/%/macro_lead/SS.txt \
+    build/%/macro_lead/FF.txt check-floorplan-%
 
 $(addprefix place-,$(LAYOUT_LEVELS)): place-%: build/%/place/placed.def
 
@@ -50,7 +51,7 @@ check-spares-fault: build/level_slice/route/final.def build/level_slice/floorpla
     floorplan/floorplan.odb power/power.odb taps/taps.odb scan/scan.odb scan/swapped.def \
     place/place.odb place/placed.def place/placed.png place/congestion.png cts/cts.odb groute/groute.odb \
     route/route.odb route/final.def route/final.v route/routed.png timing/final.spef final.gds \
-    macro_gates/SS.txt macro_gates/FF.txt \
+    macro_gates/SS.txt macro_gates/FF.txt macro_lead/SS.txt macro_lead/FF.txt \
     views/slow.lib views/typical.lib views/fast.lib views/abstract.lef))
 
 .SECONDEXPANSION:
@@ -106,6 +107,16 @@ build/%/macro_gates/SS.txt: build/%/route/route.odb build/%/timing/final.spef fl
 build/%/macro_gates/FF.txt: build/%/route/route.odb build/%/timing/final.spef flow/scripts/macro_gates.tcl \
     build/%/macro_gates/SS.txt
 	$(call pnr_stage,$*,macro_gates,FF,CORNER=FF)
+
+# The macros' clock lead at each corner, with the band of leads in which every
+# path at a macro passes, in a session of its own
+build/%/macro_lead/SS.txt: build/%/route/route.odb build/%/timing/final.spef flow/scripts/macro_lead.tcl \
+    flow/scripts/clocks.tcl build/%/macro_gates/FF.txt
+	$(call pnr_stage,$*,macro_lead,SS,CORNER=SS)
+
+build/%/macro_lead/FF.txt: build/%/route/route.odb build/%/timing/final.spef flow/scripts/macro_lead.tcl \
+    flow/scripts/clocks.tcl build/%/macro_lead/SS.txt
+	$(call pnr_stage,$*,macro_lead,FF,CORNER=FF)
 
 # GDS
 build/%/final.gds: build/%/route/final.def flow/stream.py
