@@ -723,8 +723,10 @@ reads ``ID`` as 0x524F4932 and checks the ordinary counting of
 ``ILLEGAL_COUNT`` and ``FILL_ERROR_COUNT``, which is the same as before below
 0xFFFFFFFF. The other eleven runs are those of the base bench.
 
-[[RUN: the patched bench's twelve runs on the patched RTL, with cycles and
-result]]
+``make bench-eco1`` runs the patched bench on the patched RTL, and all twelve
+runs pass. The workload takes 228 cycles to its first result and 49.00 cycles a
+box, as on the base. The ``registers`` run sees 12 illegal boxes and 13 tiles
+over 18,879 cycles, where the base bench's sees 9, 12 and 18,165.
 
 Core resets and the slice's latency assertion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1237,10 +1239,32 @@ simulation of the project's own, ``eco/saturation_tb.sv``, in two forms:
 
 - ``make check-saturation-rtl`` runs it on the patched counter's RTL
   (``event_counter`` with ``SATURATE`` set).
-- ``make check-saturation-crop_engine_eco1`` and
-  ``make check-saturation-crop_engine_revb_eco1`` run it on the counter logic
-  that ``eco/extract_counter.py`` takes from the final netlist of each change,
-  so that the spares as they were wired are simulated.
+- ``make check-saturation-eco1`` and ``make check-saturation-revb_eco1`` run
+  it on the counter logic that ``eco/extract_counter.py`` takes from the final
+  netlist of A1 and of B1, so that the spares as they were wired are
+  simulated. Each target runs both error counters.
+- ``make check-saturation-base-fails`` runs it on the same logic of the base
+  netlist, which must fail. The target passes only if both counters' runs stop
+  at the wrap.
+
+.. list-table:: Counter logic taken from a netlist
+   :header-rows: 1
+
+   * - Counter
+     - Count flops
+     - Clock gate
+     - Logic cells
+     - Spare flop used as the flag
+   * - ``ILLEGAL_COUNT``
+     - 32
+     - 1
+     - 195
+     - ``spare_f000_flop_0``
+   * - ``FILL_ERROR_COUNT``
+     - 32
+     - 1
+     - 184
+     - ``spare_f003_flop_0``
 
 The stimulus, with the count checked against the expected value at every
 edge:
@@ -1251,6 +1275,12 @@ edge:
 #. A one-cycle ``rst_n`` while saturated clears the count to 0.
 #. ``rst_n`` is asserted with a step in the same cycle, which leaves 0.
 #. Steps after the reset count again from 0.
+#. 0xFFFFFFFF is loaded straight from a low count, and further steps leave it.
+   A flag clocked from the gated clock still holds the low count's value here
+   and lets the count wrap.
+#. Each value with a single zero in bits 31:1 is loaded and stepped twice, and
+   must count on. This catches a missing or miswired input of the wide AND.
+#. 0x7FFFFFFD is loaded and stepped into bit 31.
 
 A step in the first cycle after a reset while saturated meets a stale flag,
 still 1 from the saturated count, with ``count[0]`` at 0, and must be
@@ -1264,28 +1294,98 @@ counted.
      - Result
    * - ``check-saturation-rtl``
      - patched ``event_counter``
-     - [[RUN: check-saturation-rtl, result]]
-   * - ``check-saturation-crop_engine_eco1``
+     - SATURATION PASS: 206 cycles compared, 12 steps held at 0xFFFFFFFF
+   * - ``check-saturation-eco1``
      - counter logic of A1's final netlist
-     - [[RUN: check-saturation-crop_engine_eco1, result]]
-   * - ``check-saturation-crop_engine_revb_eco1``
+     - both counters pass with the same line
+   * - ``check-saturation-revb_eco1``
      - counter logic of B1's final netlist
-     - [[RUN: check-saturation-crop_engine_revb_eco1, result]]
+     - both counters pass with the same line
+   * - ``check-saturation-base-fails``
+     - counter logic of the base netlist
+     - both counters fail at cycle 11 (expected ffffffff, seen 00000000), so
+       the target passes
 
 Seen to fail
 ~~~~~~~~~~~~
 
 - On the base netlist the simulation fails, because the count wraps from
   0xFFFFFFFF to 0 at the next step. This is the test seen failing on a bad
-  input. [[RUN: base netlist run, with the failing cycle and value]]
-- ``tests/faults/drop_saturation.patch`` drops the saturation term. It is a
-  ``[[fault]]`` entry of both change configurations, ``crop_engine_eco1`` and
-  ``crop_engine_revb_eco1``, and must fail this simulation in both.
+  input. Both counters fail at cycle 11, expected ffffffff, seen 00000000.
+- ``tests/faults/drop_saturation.patch`` drops the saturation term. With it
+  applied, ``check-saturation-rtl`` fails with "SATURATION FAIL: cycle 11:
+  expected ffffffff, seen 00000000", while all twelve runs of the patched
+  bench still pass (228 cycles to the first result, 49.00 cycles a box). Only
+  the saturation test catches it. The patch is a ``[[fault]]`` entry of both
+  change configurations, ``crop_engine_eco1`` and ``crop_engine_revb_eco1``,
+  and must fail this simulation in both.
   [[RUN: the fault entry in both configurations, result]]
 - Mutants in the saturation logic cannot be caught by the top-level bench,
-  which never saturates a counter. Each one is shown failing this
-  simulation. [[FIGURE: the mutants of the saturation logic and the step at
-  which each fails]]
+  which never saturates a counter. Eighteen mutants of the patched counter
+  were each run through ``check-saturation-rtl``, and fifteen fail it.
+
+.. list-table:: Mutants of the saturation logic
+   :header-rows: 1
+
+   * - Mutant
+     - First failing cycle
+     - Expected, seen
+   * - flag loads ``&count[31:0]``
+     - 11
+     - ffffffff, 00000000
+   * - flag term ``flag & count[0]`` dropped
+     - 11
+     -
+   * - ``count[0]`` dropped from the flag term
+     - 24
+     - 00000001, 00000000
+   * - flag loads ``|count[31:1]``
+     - 9
+     - fffffffe, fffffffd
+   * - ``|`` for ``&`` in the flag term
+     - 9
+     -
+   * - ``|`` for ``&`` with the step
+     - 11
+     -
+   * - flag inverted
+     - 9
+     -
+   * - ``count[0]`` inverted
+     - 11
+     -
+   * - ``count[1]`` for ``count[0]``
+     - 32
+     - ffffffff, fffffffe
+   * - flag loads ``&count[31:2]``
+     - 9
+     -
+   * - flag loads ``&count[30:1]``
+     - 200
+     - 80000000, 7fffffff
+   * - reset term ``!rst_n`` dropped
+     - 2
+     - 00000000, xxxxxxxx
+   * - flag stuck at 0
+     - 11
+     -
+   * - flag stuck at 1
+     - 9
+     -
+   * - flag clocked from the gated clock
+     - 73
+     -
+
+The flag clocked from the gated clock passed the first version of the bench,
+and the load of 0xFFFFFFFF from a low count was added to catch it.
+
+The other three pass and are equivalent mutants, shown by an induction proof
+outside the repository (not kept):
+
+- The flag given a reset to 0, and the flag given a reset to 1. The flag then
+  differs only in the cycle after ``rst_n``, when ``count[0]`` is 0.
+- The step term dropped from the enable. The gate then opens without a step,
+  but ``count + step`` adds nothing, so the mutant costs power, not function.
 
 Scan and reset simulations
 --------------------------
@@ -1361,9 +1461,32 @@ each entered through a scan gate and followed by its lockup latch and scan
 gate. Every chain of every level shifted its sequence out unchanged after
 exactly its length, the top's last on the layout of ``f7c97fc``, after its
 ECO stage (build 474 s). From release 1.2 the chains also hold each level's
-spare flops, so they are longer:
-[[FIGURE: chains, flops a chain and scan flops of each release 1.2 level, with
-the run]].
+spare flops, so they are longer. Every level keeps eight chains.
+
+.. list-table:: Scan chains of release 1.2
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops a chain
+     - Spare flops in the level
+   * - ``level_slice``
+     - 8
+     - 1045
+     - 82
+   * - ``dispatch_reorder``
+     - 8
+     - 1236
+     - 66
+   * - ``crop_engine``
+     - 8
+     - 1123 ``clk`` flops of its own segment, and the 218 ``lite_clk`` flops
+       at the head of chain 0
+     - 158
+
+At the top each chain then passes ``u_slice0``, ``u_slice2``, ``u_slice1``,
+``u_slice3`` and ``u_dispatch``, as in release 1.1.
+[[FIGURE: scan flops of each release 1.2 level, with the scan shift run]]
 
 .. list-table:: Run times of the scan shift (shared machine, four build threads)
    :header-rows: 1
@@ -1474,24 +1597,52 @@ register to a complete group.
    * - Level
      - Placed
      - Routed
+     - Farthest register
    * - ``level_slice``
-     - [[FIGURE: slice, placed]]
-     - [[FIGURE: slice, routed]]
+     - 25.1 um
+     - 25.1 um
+     - ``u_results.g_entry[4].word[126]``
    * - ``dispatch_reorder``
-     - [[FIGURE: dispatch, placed]]
-     - [[FIGURE: dispatch, routed]]
+     - 21.7 um
+     - 21.7 um
+     -
    * - ``crop_engine``
-     - [[FIGURE: top, placed]]
-     - [[FIGURE: top, routed]]
+     - 26.5 um
+     - 26.5 um
+     - ``scan_lockup_u_slice1_5``
 
-The check was seen to fail on a routed DEF with a group's cells removed.
-[[FIGURE: level, group removed and the distance printed]]
+Every level is within the limit of 30 um. At the top the check also holds
+the cells of the change within reach of each error counter's 33 flops and its
+clock gate. The farthest lies 20.4 um away for the illegal counter and 18.2 um
+for the fill error counter.
+
+The check was seen to fail in ``make check-spares-fault``, which runs in CI.
+On a copy of the routed slice with the spares cleared within 40 um of one
+register it finds 354 registers over 30 um, the farthest at 47.8 um, and
+fails. It fails as well on a DEF without spares and on a file that is no DEF
+(``/dev/null``).
 
 The spare flops are on the chains and clocked, but drive nothing in
 functional mode. The equivalence checks (the base netlists against the
 unpatched RTL, A1 and B1 against the patched RTL), the four-state check and
 the scan shift all see them, the first two as registers that nothing reads
 and the scan shift as scan flops on the chains.
-[[SETTING: the setting that admits the unused spare flops in each of these
-checks, and its outcome]] Any setting that admits them is an exemption,
-listed with the reason that they drive nothing.
+
+The equivalence checks need no added setting. With ``scan_en`` held at 0
+nothing reads the spare flops, and the equivalence checker drops them as
+unread registers under its standard rules. Nothing else is excused. The final
+netlists of all three base levels and of revision B prove EQUIVALENT to the
+RTL.
+
+In A1 the checker first found no relation for the flag and gave no answer,
+because an unreset register of another name has no counterpart in the RTL.
+The spare flop used as each counter's flag therefore takes the flag register's
+RTL name in the checker's copy of the netlist
+(``u_core_registers.u_illegal_count.g_saturate.high_ones``, and likewise for
+the fill error counter). A1 then proves EQUIVALENT to the patched RTL
+(``make equiv-final-crop_engine_eco1``).
+[[RUN: equivalence of B1 against the patched RTL]]
+
+[[SETTING: the setting that admits the unused spare flops in the four-state
+check and the scan shift, and its outcome]] Any setting that admits them is an
+exemption, listed with the reason that they drive nothing.
