@@ -1037,17 +1037,18 @@ Spares stand only on rows that hold logic.
      - The band between the bank blocks and the spine edge, the gaps between
        the blocks and the strips beside them. The 10 um pin channels inside
        the blocks have no rows and take none.
-     - [[FIGURE: standard groups in the slice]]
-     - [[FIGURE: slice spare count and area]]
+     - 41
+     - 861 cells, 108.2 um2 (2.09% of the level's 41,203 standard cells,
+       1.55% of their 6,965.0 um2)
    * - ``dispatch_reorder``
      - The rows of the strip.
-     - [[FIGURE: standard groups in the dispatch partition]]
-     - [[FIGURE: dispatch spare count and area]]
+     - 33
+     - 693 cells, 87.1 um2 (2.66% of 26,042 cells, 1.65% of 5,268.8 um2)
    * - ``crop_engine``
      - The spine and the north-east pocket, and the six field groups beside
        the register block and the event counters.
-     - [[FIGURE: standard groups in the top]], 6 field
-     - [[FIGURE: top spare count and area]]
+     - 73 standard, 6 field
+     - 1,725 cells, 217.1 um2 (9.67% of 17,834 cells, 5.37% of 4,041.0 um2)
 
 The scan stage places the spares by script after the first global placement
 (at the top, after the port registers are legalized) and before the chains
@@ -1058,6 +1059,13 @@ spares are about 1.5% of the level's standard cells. Each group's cells are
 set at its centre, legalized and fixed (``FIRM``), so later placement works
 round them. The cover is drawn at 20 um, inside the 30 um of the rule below,
 because the registers still move in the later placement and repair.
+
+The counts in the table are those of ``build/LEVEL/scan/spares.txt``. The
+top's share is well above 1.5%, because its registers are spread along a long,
+lightly used spine and pocket, and the 30 um rule needs a group every few tens
+of um there. The six field groups add to it. The spare flops number 82 in a
+slice (328 in the four), 66 in the dispatch partition and 158 in the top, 552
+in all.
 
 Density rule
 ~~~~~~~~~~~~
@@ -1288,9 +1296,9 @@ counter's new logic from spares:
      - 18 gates and one flop
 
 The old enable is ``(step != 0) | !rst_n``, and its AND with the allowance is
-the enable above. The two counters take 36 gates and two flops. No spare used
-lies farther than 30 um from the pins that it joins, and the script refuses
-one that does. The ``ID`` code takes no spare: the script swaps the loads of
+the enable above. The two counters take 36 gates and two flops, 38 spares in
+all. No spare used lies farther than 30 um from the pins that it joins, and
+the script refuses one that does. The ``ID`` code takes no spare: the script swaps the loads of
 the tie cells of bits 0 and 1.
 
 What the change order may do
@@ -1317,9 +1325,42 @@ What the change order may do
 Before the base is accepted, the change is tried on a scratch copy of the
 rebuilt revision A, mapped, routed and extracted. The trial reports the spares
 used, the farthest one, the slack of the flag and enable paths at SS and FF
-with OCV, and the slew on the count nets:
-[[FIGURE: trial of the change on the rebuilt revision A, with its run]]. If
-it fails, the spare field is changed, not the change.
+with OCV, and the slew on the count nets. If it fails, the spare field is
+changed, not the change.
+
+The trial is the A1 build on a copy of the rebuilt revision A, made before
+the base was accepted (run ``topa1-r1``). It used 38 spares, 18 gates and the
+flag flop for each counter (11 ``NOR3x1``, 1 ``INVx2``, 2 ``NAND4xp75``,
+1 ``NAND3x1``, 1 ``NOR2x1``, 1 ``NAND2x1`` and 1 ``AND2x2``). Both counters
+took the NOR2 and NAND2 form, because the reset net nearest each gate is high
+when the reset is released. The farthest spare, ``spare_f003_nor3_2``, lies
+11.34 um from the pins that it joins. The change altered 126 nets and routed
+90 of them again, with 0 design rule markers. It adds no cell, and
+``make check-eco1-changes-crop_engine_eco1`` counts 0 cells added, removed,
+moved or resized, with every clock cell the same.
+
+.. list-table:: Trial of the change on extracted wires with 5% derates (``topa1-r1``)
+   :header-rows: 1
+
+   * - Figure
+     - ``ILLEGAL_COUNT``
+     - ``FILL_ERROR_COUNT``
+   * - Flag setup slack, SS
+     - 381.7 ps
+     - 368.9 ps
+   * - Flag hold slack, FF
+     - 41.2 ps
+     - 44.3 ps
+   * - Enable setup slack, SS
+     - 51.3 ps
+     - 123.2 ps
+   * - Enable hold slack, FF
+     - 102.0 ps
+     - 105.4 ps
+
+The worst slew on the count nets is 135.0 ps at SS and 62.8 ps at FF. B1 (run
+``topb1-r1``) gives the same figures with the same spares, and
+``make check-eco1-changes-crop_engine_revb_eco1`` the same count.
 
 The tests of the change are described in "Verification" ("Saturating error
 counters").
