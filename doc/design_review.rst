@@ -422,12 +422,21 @@ their run in the run table.
        final netlist: from 0xFFFFFFFD through saturation, a reset while
        saturated, a reset with a step, and counting again from 0. The
        patched testbench keeps twelve runs and reads the new ``ID``.
-     - ``make check-saturation-rtl``, ``check-saturation-crop_engine_eco1``,
-       ``check-saturation-crop_engine_revb_eco1``; the base netlist;
+     - ``make check-saturation-rtl``, ``check-saturation-eco1``,
+       ``check-saturation-revb_eco1`` and ``check-saturation-base-fails``;
        ``tests/faults/drop_saturation.patch`` as a ``[[fault]]`` of
-       ``crop_engine_eco1`` and ``crop_engine_revb_eco1``; the patched bench
-     - [[RUN: the three targets, the base netlist run, the fault entry in
-       both configurations and the patched bench, with results]]
+       ``crop_engine_eco1`` and ``crop_engine_revb_eco1``; mutants of the
+       saturation logic; the patched bench (``make bench-eco1``)
+     - shown for the RTL and both netlists. The RTL and both counters of A1
+       and of B1 give "SATURATION PASS: 206 cycles compared, 12 steps held at
+       0xFFFFFFFF". Both counters of the base netlist fail at cycle 11
+       (expected ffffffff, seen 00000000), where the count wraps. With the
+       fault patch the RTL run fails at the same cycle, while the patched
+       bench still passes. Fifteen of eighteen mutants fail the simulation,
+       and the other three are equivalent ("Verification", "Saturating error
+       counters"). The patched bench passes all twelve runs, with 228 cycles
+       to the first result and 49.00 cycles a box as on the base.
+       [[RUN: the fault entry in both configurations, result]]
    * - 32
      - A 32-input AND in front of the counter's clock gate enable misses the
        clock at SS and needs about four times the spares within 30 um. The
@@ -448,8 +457,13 @@ their run in the run table.
        used, farthest spare, flag and enable slack at SS and FF with OCV,
        count-net slew); sign-off of ``crop_engine_eco1`` and
        ``crop_engine_revb_eco1``
-     - [[RUN: the trial and the sign-off runs of A1 and B1, with the
-       farthest spare and the flag and enable slack]]
+     - shown in the trial (``topa1-r1``, and ``topb1-r1`` for B1 with the same
+       figures). It uses 38 spares, the farthest 11.34 um from the pins it
+       joins. Flag setup slack is 381.7 and 368.9 ps at SS and flag hold
+       41.2 and 44.3 ps at FF. Enable setup slack is 51.3 and 123.2 ps at SS
+       and enable hold 102.0 and 105.4 ps at FF. The count nets' slew is at
+       most 135.0 ps (SS).
+       [[RUN: the sign-off runs of A1 and B1, with the flag and enable slack]]
    * - 33
      - The slice's 10 um pin channels have no rows, so no spare can stand
        there, and the registers nearest the macros must be served from the
@@ -460,5 +474,9 @@ their run in the run table.
        reports the largest distance from any register to a complete group
        and fails above 30 um.
      - ``make check-floorplans`` on the placed and routed DEF of every level;
-       the check seen failing on a routed DEF with a group's cells removed
-     - [[RUN: the floorplan checks of each level, with the largest distance]]
+       the check seen failing on a copy of the routed slice with the spares
+       near one register cleared (``make check-spares-fault``)
+     - shown. The largest distance is 25.1 um in the slice, 21.7 um in the
+       dispatch partition and 26.5 um at the top, on the placed and the
+       routed DEF alike. The cleared copy gives 354 registers over 30 um, the
+       farthest at 47.8 um, and fails.
