@@ -324,8 +324,8 @@ Hand-off views
 ``make handoff`` builds what is missing and collects each revision's views in
 a folder of its own, each with ``SHA256SUMS`` over its files:
 ``build/handoff/revision_a`` and ``build/handoff/revision_b`` for A and B, and
-``build/handoff/[[FOLDER: A1's hand-off folder]]`` and
-``build/handoff/[[FOLDER: B1's hand-off folder]]`` for A1 and B1.
+``build/handoff/revision_a1`` and ``build/handoff/revision_b1`` for A1 and
+B1.
 
 .. list-table:: Views of each revision
    :header-rows: 1
@@ -336,7 +336,8 @@ a folder of its own, each with ``SHA256SUMS`` over its files:
    * - Layout, with the partitions' layouts merged in
      - ``crop_engine.gds``
      - ``build/crop_engine/final.gds`` (A), ``build/crop_engine_revb/final.gds``
-       (B), [[FOLDER: build folders of A1 and B1]] (A1, B1)
+       (B), ``build/crop_engine_eco1/final.gds`` (A1),
+       ``build/crop_engine_revb_eco1/final.gds`` (B1)
    * - Routed layout
      - ``crop_engine.def``
      - the top's ECO stage (A), the change order (B), the metal change order
