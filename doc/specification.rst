@@ -259,18 +259,16 @@ Clocking
   setup that they lose, and the read path, which starts at the macro's clock,
   gains it. The dispatch partition clocks its macros early in the same way.
   From release 1.1 the offset is aimed at the macro pins through their clock
-  gates (below). After routing the macros lead the registers by 47.9 to
-  49.7 ps in the slice (run ``slice-r7``) and by 32.6 to 34.7 ps in the
-  dispatch partition (run ``dispatch-r7``, short of the 50 ps: its macro tree
-  through the gates arrives later than the target before any delay stage,
-  see the run record "Power recovery" and "Macro clock lead in the dispatch
-  partition" below) at the slow corner, and by 26.0 to
-  30.3 ps and 20.5 to 21.4 ps at the fast corner, where the fast views of the
-  registers and buffers shrink more than the delay stages do (release 1.0.1,
-  runs ``slice-r4`` and ``dispatch-r4``: 46.7 to 51.7 and 53.0 to 58.5 ps at
-  the slow corner). Hold at the macro inputs is judged by sign-off at both
-  corners with 5% derates, and the flow's hold repair buffers the inputs that
-  need it.
+  gates (below). In release 1.2 the macros lead the registers by 32.7 to
+  39.3 ps in the slice (run ``slice-r8``) and by 39.2 to 50.2 ps in the
+  dispatch partition (run ``dispatch-r8``) at the slow corner, and by 18.3 to
+  24.9 ps and 20.8 to 34.7 ps at the fast corner. In both the macro tree
+  through the gates arrives later than the target before any delay stage, so
+  the target was derived again from the paths that it serves ("Macro clock
+  lead, derived again" below). Release 1.1 gave 47.9 to 49.7 ps and 32.6 to
+  34.7 ps at the slow corner (runs ``slice-r7`` and ``dispatch-r7``). Hold at
+  the macro inputs is judged by sign-off at both corners with 5% derates, and
+  the flow's hold repair buffers the inputs that need it.
 - In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are held
   at 1, and the functional ports carry no budget.
 
@@ -380,72 +378,62 @@ every cycle in which ``ce_in`` is:
   a black box to test, and the block has no memory test of its own: a stuck
   gate enable is a gap in test coverage (see "Test and scan").
 
-Macro clock lead in the dispatch partition
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Macro clock lead, derived again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In release 1.1 the dispatch partition's macros lead its registers by 33 to
-35 ps at the slow corner, short of the 50 ps above. Its macro tree through the
-gates already arrives later than the target before any delay stage, and the
-flow can only add delay ahead of that tree. Hold at the macro inputs still
-passes, with the flow's hold repair. This point stays open into release 1.2.
-On the rebuilt base we either meet 50 ps or derive the target again from the
-paths that the lead serves.
+In release 1.1 the dispatch partition's macros led its registers by 33 to
+35 ps at the slow corner, short of the 50 ps above, because its macro tree
+through the gates already arrives later than the target before any delay
+stage, and the flow can only add delay ahead of that tree. The rebuilt base
+of release 1.2 misses 50 ps in both partitions, so we derive the target again
+from the paths that the lead serves.
 
-The lead moves slack between the two kinds of path at a macro. With ``L`` the
-lead of the macro clock pin over the register at the other end of the path,
-at the corner in question:
+A path's slack at a macro moves one for one with the lead ``L`` of the macro
+clock pin over the register at the other end. The register paths into the
+macro inputs (address, data, write and chip enables) lose setup slack as
+``L`` grows and gain hold slack. The read paths, from the macro's output to
+its capture register, gain setup slack. So the inputs' hold at the fast corner
+sets a floor on ``L``, the inputs' setup at the slow corner sets a ceiling,
+and the read paths set a floor at the slow corner. ``make layout-LEVEL``
+writes ``build/LEVEL/macro_lead/SS.txt`` and ``FF.txt``
+(``flow/scripts/macro_lead.tcl``), with each macro's lead over the mean
+register, the worst slack of the paths into and out of it on extracted wires
+with 5% derates, and the window of leads in which every one of them passes.
 
-.. list-table:: Paths at a macro and the lead
+.. list-table:: Macro clock lead, release 1.2 (layouts ``slice-r8`` and ``dispatch-r8``)
    :header-rows: 1
 
-   * - Path
-     - Check
-     - Slack
-   * - Register to macro input (address, data, write and chip enables)
-     - hold, SS and FF
-     - ``d_min + L - 50 - 8``
-   * - Register to macro input
-     - setup, SS
-     - ``714 - 21 - 50 - d_max - L``
-   * - Macro read to its capture register
-     - setup, SS
-     - ``714 - 21 - 240 - d_read - t_setup + L``
+   * - Macros
+     - Lead SS / FF
+     - Input setup SS
+     - Input hold FF
+     - Read setup SS
+   * - Dispatch reorder banks (8)
+     - 39.2 to 48.3 / 20.8 to 29.6 ps
+     - 57.8 ps
+     - 21.0 ps
+     - 412.8 ps
+   * - Dispatch box queue (3)
+     - 49.3 to 50.2 / 33.5 to 34.7 ps
+     - 57.1 ps
+     - 16.2 ps
+     - 434.0 ps
+   * - Slice tile banks (16)
+     - 32.7 to 39.3 / 18.3 to 24.9 ps
+     - 134.8 ps
+     - 17.1 ps
+     - 328.7 ps
 
-Here 50 ps is the macro's input hold and setup, 8 ps and 21 ps the hold and
-setup uncertainty, 240 ps the derated clock to output of the macro,
-``d_min`` and ``d_max`` the shortest and longest delay from a register's clock
-to the macro input (early and late derate), ``d_read`` the wire and logic from
-the macro output to its capture register and ``t_setup`` that register's setup.
-
-The lead buys hold at the macro inputs and setup on the read paths, and costs
-setup on the paths into the macros. The inputs' hold sets a floor on ``L``, at
-both corners, and the lead at the fast corner is the smaller one (20.5 to
-21.4 ps in release 1.1). The inputs' setup sets a ceiling at the slow corner.
-The read paths set no bound, since every picosecond of lead adds to their
-slack. A lead below the floor is paid for in hold buffers on the input paths,
-which take setup slack from those same paths.
-
-.. list-table:: Figures for the rebuilt dispatch partition
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - Lead of each macro group, SS and FF
-     - [[FIGURE: lead at SS and FF, rebuilt dispatch partition, by group]]
-   * - Shortest ``d_min`` of a macro input, SS and FF
-     - [[FIGURE: d_min at SS and FF]]
-   * - Worst setup slack of a path into a macro, SS
-     - [[FIGURE: worst setup slack into a dispatch macro]]
-   * - Worst setup slack of a macro read path, SS
-     - [[FIGURE: worst setup slack of a dispatch read path]]
-   * - Hold buffers on macro input paths
-     - [[FIGURE: hold buffers at the dispatch macro inputs]]
-   * - Floor and ceiling of ``L`` from the figures above
-     - [[FIGURE: floor and ceiling of the lead, SS and FF]]
-
-If the rebuilt partition meets 50 ps, the point closes on that run. If not,
-the target becomes the window between floor and ceiling, stated here with
-those figures.
+The read paths have over 300 ps of slack: the read data is captured
+close to the macros, so the 240 ps clock to output that set the 50 ps
+target costs far less than the cycle. The lead therefore serves the inputs'
+hold, after the flow's hold repair, and is bounded by their setup. Every
+macro path passes for a lead of 18.5 to 103.2 ps in the dispatch partition
+and 7.1 to 172.3 ps in the slice (the floor at the fast corner, the ceiling
+at the slow one), and the leads built lie inside both windows with at least
+2.3 ps to spare at the floor. The target is now this window, checked on
+every build by ``macro_lead.tcl``, and 50 ps stays the aim of the flow's
+delay stages, which add delay only when the macro tree arrives early.
 
 Budgets
 -------
