@@ -519,6 +519,88 @@ first stage. The buffers and ties that drove the RTL's constant scan outputs are
 removed. SDFH has only a QN output, so every chain inverts between flops. A
 partition has one clock, so its chains need no lockup latch.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are placed in the scan stage, so that a later change of function
+can be made in metal alone. A group holds a fixed mix of RVT cells: two
+``INVx2``, two ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, one each of
+``NAND3x1``, ``NOR3x1``, ``NAND4xp75``, ``AND2x2``, ``OR2x2``, ``AOI22x1``,
+``OAI22x1`` and ``XOR2x1``, and two ``SDFHx1`` scan flops, 18 cells. Every
+input is tied low by ``TIELOx1`` cells of the group's own, at most 16 loads to
+a tie net (the constraints set no fanout limit, so this is the flow's own), and
+every output is left open. The group's 21 cells stand in four rows, about
+2.5 um wide.
+
+- The flops take ``D`` from the group's tie, ``SE`` from ``scan_en`` and
+  ``CLK`` from the ``clk`` port net, so that the register tree makes them sinks
+  of ungated leaves. They are stitched into the chains like every other flop,
+  and using one later adds no clock sink and keeps it scanned.
+- The gates, ties and tie nets are dont_touch, so that repair never sizes,
+  moves or removes them. The flops are not, because the tree builder must be
+  free to connect them.
+- Names carry the group, the role and an index, such as ``spare_g017_nand4_0``,
+  ``spare_g017_flop_1`` and ``spare_g017_tie_0`` with its net
+  ``spare_g017_tie_0_net``; the top's field groups are ``spare_fNNN_*``.
+
+After the first global placement the design is legalized, since the placer
+leaves the macros' output registers in the pin channels, which have no rows.
+``write_spare_inventory`` (``flow/scripts/spares.tcl``) writes the rows, the
+macros with their halos, the fixed cells, the registers and the spare masters,
+and ``scripts/spare_sites.py`` chooses the group centres:
+
+- A centre stands in a band of four rows that holds the whole group, its cells
+  packed side by side over any tap, and groups in one band keep their width
+  plus 1 um apart. The pin channels between a bank block's macro columns have
+  no rows, so the slice's groups stand in the band towards the spine, in the
+  gaps between the blocks and in the strips beside them.
+- A greedy cover takes sites until every register lies within 20 um
+  (Manhattan) of a centre. Registers move in the timing-driven placement that
+  follows, so a second cover takes sites until every place on the rows lies
+  within 26 um of one. A register that lands anywhere then stays within the
+  check's 30 um, less the group's legalization and the 2 um spacing of the
+  places that the cover samples.
+- Further groups would go where the logic is, each as far as possible from the
+  others, until the spares reach 1.5% of the standard-cell area. At every level
+  the covers reach that share alone.
+
+The spares are created at their sites, legalized with the rest of the design
+and set FIRM, so that the place stage's global placement and every later
+legalization leave them where they are. Utilization is measured before them,
+on the swapped netlist. ``build/LEVEL/scan/spares.txt`` lists the groups,
+cells, area and share, and each group's site and centre after legalization.
+
+.. list-table:: Spare cells (runs ``slice-r9``, ``dispatch-r9``, ``top-r15``)
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Area
+     - Share of the standard cells, by count and by area
+     - Farthest register, routed
+   * - ``level_slice``
+     - 41 (39 for the registers, 2 for the rows)
+     - 861
+     - 108.2 um2
+     - 2.09%, 1.55%
+     - 25.1 um
+   * - ``dispatch_reorder``
+     - 33 (32, 1)
+     - 693
+     - 87.1 um2
+     - 2.66%, 1.65%
+     - 21.7 um
+   * - ``crop_engine``
+     - 73 and 6 field groups
+     - 1,725
+     - 217.1 um2
+     - 9.67%, 5.37%
+     - 26.5 um
+
+The top's share is larger because its registers spread along 490 um of a
+spine that is 50 um high and lightly used.
+
 Placement
 ~~~~~~~~~
 
@@ -551,6 +633,13 @@ The macros leave the ``clk`` net before the tree is built, so that the tree
 balances the registers alone. The register tree is built from
 ``BUFx16f_ASAP7_75t_L`` at the root down to ``BUFx4f``, with a skew target of
 30 ps and clock wires estimated on M5, where the trunks run.
+
+The tree's root buffer then moves beside the clock pin, so that the top's leaf
+drives only the pin and a short wire. In the first build with spare cells the
+tree builder left the slice's root 30 um inside, and the clock pin's load in
+the slice's views rose from 5.9 to 9.6 fF (run ``slice-r8``). With the root
+beside the pin the views give 4.9 fF for the slice and 4.8 fF for the dispatch
+partition.
 
 The macros then get a tree of their own. A root buffer beside the register
 tree's root takes them from the clock port on a net of their own, so nothing on
@@ -663,6 +752,17 @@ its group's edge and layers, no signal or supply wire above M6, and eight
 chains that cover every scan flop once without ending on a synchronizer.
 ``make check-floorplan-LEVEL`` runs it on both DEF files, and
 ``make layout-LEVEL`` ends with it.
+
+``scripts/check_spares.py`` runs beside it on the same DEF files. It finds
+every complete spare group: every cell of its mix present with its master,
+every tied input on a tie net of the group, no output used and no tie net over
+16 loads. It prints the largest distance from any register (a flop or latch
+that is not a spare) to the nearest complete group's centre and fails above
+30 um, naming the register; it also fails on a DEF without a complete group or
+one that it cannot read. ``make check-spares-fault`` shows it failing on a copy
+of the routed slice without the spares within 40 um of one register (written
+by ``tests/cases/spares/clear_spares.py``), on the slice's floorplan DEF and on
+an empty file.
 
 Results
 ~~~~~~~
@@ -985,9 +1085,27 @@ chains between partitions are the layout's alone.
 - No segment ends on a synchronizer's first stage: such a tail trades places
   with the flop before it.
 
+The top's spare groups are sited after the port registers are locked, as in
+the partitions, and their flops join the ``clk`` segments. Six field groups
+stand beside the event counters and the register block's read path, where
+changes of function are most likely: two nearest the flops and clock gate of
+``u_core_registers.u_illegal_count``, two nearest those of
+``u_core_registers.u_fill_error_count`` and two nearest
+``u_registers.u_read_data``. A field group holds six ``NOR3x1``, two each of
+``NAND4xp75``, ``NAND3x1``, ``NOR2x1``, ``NAND2x1``, ``INVx2``, ``BUFx2``,
+``AND2x2`` and ``OR2x2``, one each of ``AOI22x1``, ``OAI22x1`` and
+``XOR2x1``, two ``SDFHx1`` and its ties. The count flops give only QN, so a
+wide AND over a count starts with NOR gates, and NOR3 leads the mix. The flops and clock gates of these
+anchors are locked where the first placement put them: left free, the counters
+moved about 35 um east in the timing-driven placement, away from their field
+(run ``top-p5``). The spare check finds, for each error counter, the 11
+``NOR3``, 2 ``NAND4``, ``NAND3``, ``NOR2``, ``NAND2``, 2 ``OR2``, inverter,
+``AND2`` and flop that its saturating change may take within 30 um of all its
+flops and its clock gate, the farthest at 20.4 and 18.2 um (run ``top-r15``).
+
 A flop's clock domain is found by tracing its clock pin back through clock
-gates and buffers to a port. Chain 0 holds 1,321 flops of the top and the
-others 1,103 or 1,104.
+gates and buffers to a port. Chain 0 holds 1,341 flops of the top and the
+others 1,123, spare flops included (run ``top-r15``).
 
 Placement
 ~~~~~~~~~
