@@ -158,7 +158,9 @@ def main():
     text, checked = harness(level, ports, clocks, resets)
     tb = out / "four_state_tb.sv"
     tb.write_text(text)
-    models = model_files(ROOT / "build" / "checks") if netlists else sorted(MODELS.glob("*.v"))
+    # The RTL instantiates the kit's tie cells, whose models stand beside the testbench's.
+    rtl_models = sorted(MODELS.glob("*.v")) + sorted((ROOT / "tests" / "models").glob("*.v"))
+    models = model_files(ROOT / "build" / "checks") if netlists else rtl_models
     file_list = out / "files.f"
     file_list.write_text("".join(f"{path}\n" for path in models + sources + [tb]))
 
