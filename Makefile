@@ -13,10 +13,10 @@ rtl_files = $(shell $(PYTHON) -c 'import glob, json, sys; print(" ".join(f for p
 -include flow/crop_engine/top.mk
 -include eco/revb.mk
 -include eco/eco1.mk
--include eco/eco1_layout.mk
--include tools/eco1.mk
 -include flow/checks_timing.mk
 -include flow/checks.mk
+-include eco/eco1_layout.mk
+-include tools/eco1.mk
 -include tb/bench.mk
 -include model/model.mk
 
