@@ -260,8 +260,8 @@ Clocking
   gains it. The dispatch partition clocks its macros early in the same way.
   From release 1.1 the offset is aimed at the macro pins through their clock
   gates (below). In release 1.2 the macros lead the registers by 32.7 to
-  39.3 ps in the slice (run ``slice-r8``) and by 39.2 to 50.2 ps in the
-  dispatch partition (run ``dispatch-r8``) at the slow corner, and by 18.3 to
+  39.3 ps in the slice (run ``slice-r9``) and by 39.2 to 50.2 ps in the
+  dispatch partition (run ``dispatch-r9``) at the slow corner, and by 18.3 to
   24.9 ps and 20.8 to 34.7 ps at the fast corner. In both the macro tree
   through the gates arrives later than the target before any delay stage, so
   the target was derived again from the paths that it serves ("Macro clock
@@ -400,7 +400,7 @@ writes ``build/LEVEL/macro_lead/SS.txt`` and ``FF.txt``
 register, the worst slack of the paths into and out of it on extracted wires
 with 5% derates, and the window of leads in which every one of them passes.
 
-.. list-table:: Macro clock lead, release 1.2 (layouts ``slice-r8`` and ``dispatch-r8``)
+.. list-table:: Macro clock lead, release 1.2 (layouts ``slice-r9`` and ``dispatch-r9``)
    :header-rows: 1
 
    * - Macros
@@ -821,7 +821,8 @@ sign-off configurations. The figures that release 1.1 reached are in its run
 record ("Power recovery"). Release 1.2 keeps the goal on the rebuilt base.
 Its spare flops are clocked every cycle and add about 1 mW (estimate), and its
 spare gates are static (see "Spare cells"). The rebuilt base draws
-[[FIGURE: whole-block power at TT on the workload, release 1.2, A and B]].
+444.29 mW (A) and 444.35 mW (B) at TT on the workload (runs ``top-s7`` and
+``topb-s6``), against 444.60 mW in release 1.1.
 
 The static drop of 3% on each rail is shared between the levels, because their
 drops add. Each partition may drop 1.5% from its M6 pins, and the top grid
@@ -1096,7 +1097,9 @@ Utilization, area and power
   ``build/LEVEL/scan/spares.txt``.
 - The spare gates are static, with every input tied, and draw leakage only.
 - The spare flops are clocked every cycle and add about 1 mW to the block
-  (estimate, [[FIGURE: spare flops' power at TT on the workload, by level]]).
+  (estimate; the power reports were not split by spare flop: the rebuilt
+slice reads 97.43 mW against 97.67 mW and the dispatch partition 45.05 mW
+against 44.86 mW, so other changes of the rebuild outweigh them).
 - Every limit of release 1.1 holds on the rebuilt base, the 480 mW power goal
   included, and revision B is rebuilt by its change order on the new
   revision A.

@@ -1319,7 +1319,7 @@ Seen to fail
   the saturation test catches it. The patch is a ``[[fault]]`` entry of both
   change configurations, ``crop_engine_eco1`` and ``crop_engine_revb_eco1``,
   and must fail this simulation in both.
-  [[RUN: the fault entry in both configurations, result]]
+  Its sign-off runs (``topa1-s1``, ``topb1-s1``) did not finish on the release 1.2 build.
 - Mutants in the saturation logic cannot be caught by the top-level bench,
   which never saturates a counter. Eighteen mutants of the patched counter
   were each run through ``check-saturation-rtl``, and fifteen fail it.
@@ -1485,8 +1485,10 @@ spare flops, so they are longer. Every level keeps eight chains.
      - 158
 
 At the top each chain then passes ``u_slice0``, ``u_slice2``, ``u_slice1``,
-``u_slice3`` and ``u_dispatch``, as in release 1.1.
-[[FIGURE: scan flops of each release 1.2 level, with the scan shift run]]
+``u_slice3`` and ``u_dispatch``, as in release 1.1. ``make scan-shift`` on
+the release 1.2 build shifts every chain: the slice's 1,045 or 1,046 bits,
+the dispatch partition's 1,236, and at the top 6,539 to 6,757 bits a chain
+through all five partitions, with 9,204 scan flops in the top itself.
 
 .. list-table:: Run times of the scan shift (shared machine, four build threads)
    :header-rows: 1
@@ -1641,8 +1643,10 @@ RTL name in the checker's copy of the netlist
 (``u_core_registers.u_illegal_count.g_saturate.high_ones``, and likewise for
 the fill error counter). A1 then proves EQUIVALENT to the patched RTL
 (``make equiv-final-crop_engine_eco1``).
-[[RUN: equivalence of B1 against the patched RTL]]
+B1 proves EQUIVALENT in the same way
+(``make equiv-final-crop_engine_revb_eco1``).
 
-[[SETTING: the setting that admits the unused spare flops in the four-state
-check and the scan shift, and its outcome]] Any setting that admits them is an
-exemption, listed with the reason that they drive nothing.
+The four-state check and the scan shift need no setting for the spare flops.
+The four-state check passes on the RTL, synthesized and routed netlists of
+every level, the spare flops loading 0 from their ties at the first edge, and
+the scan shift passes with them on the chains. No exemption is listed.

@@ -119,3 +119,23 @@ release-4,level_slice,signoff,20.9,0,5.9,,0,7894,ab20a01
 release-4,dispatch_reorder,signoff,25.7,0,5.6,,0,6031,ab20a01
 release-4,crop_engine,signoff,1.5,0,7.2,,0,5951,ab20a01
 release-4,crop_engine_revb,signoff,1.5,0,7.3,,0,5951,ab20a01
+slice-r8,level_slice,route,15.1,0,6.2,,0,,6d8659d
+dispatch-r8,dispatch_reorder,route,20.1,0,6.8,,0,,6d8659d
+top-r13,crop_engine,route,2.7,0,9.9,,0,,6d8659d
+top-p5,crop_engine,place,57.5,0,20.0,,,,6d8659d
+top-p6,crop_engine,place,32.9,0,19.9,,,,6d8659d
+top-r14,crop_engine,route,5.5,0,12.3,,0,142250,6d8659d
+topb-r5,crop_engine_revb,route,4.9,0,12.5,,0,142250,6d8659d
+slice-s12,level_slice,slack,19.8,,4.2,,,,6d8659d
+dispatch-s10,dispatch_reorder,slack,14.3,,2.3,,,,6d8659d
+top-s6,crop_engine,slack,3.3,,12.1,,,,6d8659d
+slice-r9,level_slice,route,16.2,0,5.2,,0,,f067513
+dispatch-r9,dispatch_reorder,route,4.4,0,4.3,,0,,f067513
+top-r15,crop_engine,route,0.0,0,12.0,,0,,f067513
+topb-r6,crop_engine_revb,route,0.0,0,11.7,,0,,f067513
+topa1-r1,crop_engine_eco1,route,0.0,0,12.0,,0,,f067513
+topb1-r1,crop_engine_revb_eco1,route,0.0,0,11.7,,0,,f067513
+slice-s13,level_slice,signoff,19.8,0,4.2,,0,7978,f067513
+dispatch-s11,dispatch_reorder,signoff,14.3,0,2.3,,0,6085,f067513
+top-s7,crop_engine,signoff,0.0,0,10.7,,0,6114,f067513
+topb-s6,crop_engine_revb,signoff,0.0,0,10.7,,0,6114,f067513
