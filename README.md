@@ -13,34 +13,53 @@ macros), 75 macros in all.
 
 ## Status
 
+**Release 1.2 is in progress.** Every level carries spare cells in its base
+layers (record "Spare cells"), the register block's `ID` takes its low byte
+from eight kept tie cells, and the first change of function is built as a
+metal-only change order on both base revisions: in the metal revisions A1
+and B1 `ILLEGAL_COUNT` and `FILL_ERROR_COUNT` saturate at 0xFFFFFFFF and `ID`
+reads 0x524F4932 (record "Metal revisions A1 and B1: the change order"). The
+layouts are those of `f067513`; later commits change checks, testbench file
+lists, records and documents, not the layouts. On that build `signoff` gave
+SIGNOFF PASS for both partitions and both base revisions (runs slice-s13,
+dispatch-s11, top-s7, topb-s6, recorded in `runs/signoff.csv`), and every own
+check passed for all four revisions. The sign-off runs of A1 and B1
+(topa1-s1, topb1-s1) had passed every check that had finished (frozen,
+design, equivalence, slack, corners, electrical, power, IR drop, gate
+simulation and others) but had not finished (DRC, mutants and the planted
+fault still running) when this commit was made, so their verdict and figures
+are not recorded. The release run (a fresh clone with `build/` empty) has
+not been made, so release 1.1 is still the latest release.
+
 **Release 1.1** is commit `ab20a01` (RTL `8a9441f`): `make -j2 signoff
 SIGNOFF_FLAGS=--release` on a fresh clone of it, with `build/` empty, gave
 SIGNOFF PASS for both partitions and both revisions of the top, with every
 own check passing (run release-4, record "Release 1.1" in `runs/`, 94 min).
-Each SRAM macro is clocked through a clock gate in its wrapper, whose enable
-opens it only in cycles in which the macro may be accessed, and the box
-queue's list state has a gate of its own. The whole block draws 444.60 mW at
-TT on the workload (revision B 444.66 mW) against 636.85 mW in release 1.0.1
-and the goal of 480 mW, with the same function cycle for cycle (records
-"Power breakdown of release 1.0.1" and "Power recovery"). Later commits
-change records and documents only. An earlier build of release 1.1, commit
-`3685337` (run release-3, 456.06 mW), gated the macros with looser enables.
+`git checkout ab20a01` in a fresh clone, with `build/` empty, and `make -j2
+signoff SIGNOFF_FLAGS=--release` rebuild and judge it.
 
 **Release 1.0.1** is commit `9e3a0c0` (run release-2, record "Release 1.0.1"):
 `git checkout 9e3a0c0` in a fresh clone, with `build/` empty, and `make -j2
 signoff` rebuilds and judges it.
 
-- **Closed:** both revisions of the top (A: result stream on the east edge;
-  B: on the north edge, a metal-only change order rebuilt on release 1.1's
-  revision A) and both partitions give SIGNOFF PASS; the power goal of
-  480 mW is met in both revisions; hand-off views of both revisions
+- **Closed:** both partitions and both base revisions of the top give
+  SIGNOFF PASS on the release 1.2 build: A (result stream on the east edge)
+  and B (on the north edge, a change order on A); A1 and B1 (the saturating
+  error counters and `ID` 0x524F4932, a change order on A and on B that wires
+  38 spare cells and adds, moves, resizes or removes none) pass every own
+  check; every register
+  lies within 30 um of a complete spare group at every level; the change's
+  final netlists prove equal to the patched RTL, and a saturation simulation
+  of their counter logic passes; the power goal of 480 mW is met in A and B; the macro clock lead target is derived again from the paths that
+  it serves, and every build meets it; hand-off views of all four revisions
   (`make handoff`, "Integration").
-- **Open:** the settings and status copies (about 0.6 mW) and the slices'
-  small register groups (0.12 mW a slice) are clocked without a load change
-  and not gated; the dispatch partition's macros lead its registers by 33 to
-  35 ps at the slow corner, short of the 50 ps target; the IR drop with every
-  macro clocked every cycle and the power of runs other than the workload
-  were not measured at release 1.1.
+- **Open:** the whole sign-off runs of A1 and B1 and their records, then
+  release 1.2's release run on a fresh clone; the spares exceed the
+  plan's 1.5% of each level's cells by count (by area 1.55%, 1.65% and
+  5.37%); the settings and status copies (about 0.6 mW) and the slices' small
+  register groups (0.12 mW a slice) are clocked without a load change and not
+  gated; the IR drop with every macro clocked every cycle and the power of
+  runs other than the workload were not measured.
   For reasons outside the design: the DRC deck samples windows ("DRC
   draws"); LVS traces metal to the cells' pins (ASAP7 has no device
   extraction); the SRAM views are typical only, so power, IR drop and macro
@@ -51,55 +70,61 @@ each run's commit.
 
 ## Targets and results
 
-Where a figure is the same for both revisions of the top, one value is given.
+Where a figure is the same for several revisions of the top, one value is given.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 49.0 cycles per box | 49.00 | testbench run workload |
 | First result beat, idle engine | at most 236 cycles (16 to the first tile read) | 228, exactly, for every box that meets no contention | testbench runs workload and binding |
-| Slice cells at `CHANNELS` = 16 | about 62,000 (estimate) | 41,203 standard cells | `synth_cells` of slice-s11 (synthesis at 8a9441f; its report adds the 16 SRAM macros) |
-| Dispatch cells | about 35,000 (estimate) | 26,042 standard cells | `synth_cells` of dispatch-s9 (synthesis at 8a9441f; its report adds the 11 SRAM macros) |
-| Top logic cells | about 25,000 (estimate) | 18,166 standard cells | `synth_cells` of top-s2 (synthesis at 31a1e34; its report adds the five partition instances) |
-| Starting utilization | 63% slice, 62% dispatch | 63.04%, 62.04% | `make check-utilization` on slice-r7, dispatch-r7 |
+| Slice cells at `CHANNELS` = 16 | about 62,000 (estimate) | 41,203 standard cells | `synth_cells` of slice-s13 (synthesis at 8a9441f; its report adds the 16 SRAM macros) |
+| Dispatch cells | about 35,000 (estimate) | 26,042 standard cells | `synth_cells` of dispatch-s11 (synthesis at 8a9441f; its report adds the 11 SRAM macros) |
+| Top logic cells | about 25,000 (estimate) | 17,834 standard cells | `synth_cells` of top-s7 (synthesis at 42ccd1d; its report adds the five partition instances) |
+| Starting utilization | 63% slice, 62% dispatch | 63.04%, 62.04% (before the spares) | `make check-utilization` on slice-r9, dispatch-r9 |
 | Placed setup, slow corner | no worse than -36 ps | slice +23.4, dispatch +44.1, top +44.7 ps | place stage of slice-r5, dispatch-r5, top-r9 (release 1.0.1; not measured again for release 1.1) |
-| SLVT share | at most 32% of cells | slice 15.4%, dispatch 5.7%, top 8.1% | `make check-vt-share` on slice-r7, dispatch-r7, top-r12 |
-| Die | 2:1, long side east-west; at most 175,460 um2 (goal) | 592.33 x 296.19 um (175,441 um2), both revisions: the width follows the partitions and channels, the height is the row nearest half of it (ratio 1.9998) | top-r12, top-s5, topb-s5 |
-| Partition outlines | at most 29,360 and 18,595 um2 (goals) | 29,356 and 18,577 um2 | slice-s11, dispatch-s9 |
+| SLVT share | at most 32% of cells | slice 14.1%, dispatch 6.9%, top 8.0% | `make check-vt-share` on slice-r9, dispatch-r9, top-r15 |
+| Die | 2:1, long side east-west; at most 175,460 um2 (goal) | 592.33 x 296.19 um (175,441 um2), all four revisions: the width follows the partitions and channels, the height is the row nearest half of it (ratio 1.9998) | top-r15, top-s7, topb-s6, topa1-r1, topb1-r1 |
+| Partition outlines | at most 29,360 and 18,595 um2 (goals) | 29,356 and 18,577 um2 | slice-s13, dispatch-s11 |
 | Channels between partitions | at most 12 um | 9.984 um between the slice columns, 11.904 um beside the dispatch partition | top-r12, `check_top_floorplan.py` |
 | Result stream pins | A: east edge, north end; B: east half of the north edge | A: 267.66 to 294.67 um on the east edge; B: 571.79 to 588.59 um on the north edge | top-r9, topb-r3, `make check-floorplans`, `make check-floorplan-crop_engine_revb` |
 | M7 reservation | a third of the tracks | 3,095 of 9,255 tracks blocked, left open in the abstract | top-r12, `make check-floorplans` |
-| Router violations | 0 | 0 at every level and in both revisions | slice-r7, dispatch-r7, top-r12, topb-r4 |
-| Routed setup / hold (flow's extraction) | 0 ps or better | slice +18.0 / +7.1, dispatch +16.5 / +4.2, top A +9.4 / +10.1, top B +8.3 / +10.1 | slice-r7, dispatch-r7, top-r12, topb-r4 |
-| Sign-off setup / hold | 0 ps or better | slice +20.9 / +5.9, dispatch +25.7 / +5.6, top A +1.5 / +7.2, top B +1.5 / +7.3 | slice-s11, dispatch-s9, top-s5, topb-s5 |
-| Port budgets, top alone, slow corner | A: 285 ps (the specification), B: fill 357 ps and result 393 ps; both constrained at 357 and 393 ps | result inputs A +9.07, B +6.39 ps; fill inputs A +7.41, B +7.42 ps | `make check-port-budgets`, `make check-port-budgets-revb` on top-r12 |
-| Flat timing, all paths | 0 ps or better | setup +14.26 ps (SS; revision B +12.50), hold +6.78 ps (FF) | `make flat-timing`, `make flat-timing-revb` on top-r12 |
-| Static IR drop | 1.5% per level, 3% together | slice 0.56%, dispatch 0.39%; top A 1.36% (1.92% together), top B 1.00% (1.56% together) | slice-s11, dispatch-s9, top-s5, topb-s5, `make check-ir-split`, `make check-ir-split-revb` |
-| Power at TT on the workload (estimate, typical SRAM model) | whole block at most 480 mW (goal, release 1.1) | release 1.1: slice 97.67 mW, dispatch 44.86 mW, whole block 444.60 mW (B 444.66 mW); first build of 1.1 (3685337): 97.67, 56.29 and 456.06 mW; release 1.0.1: 137.54, 77.53 and 636.85 mW | slice-s11, dispatch-s9, top-s5, topb-s5; release-3; release-2 |
-| Change order (B) | at most 2% of the top and dispatch cells added or moved; clock tree frozen; slices untouched | 0 added, moved, resized or removed; 714 top clock cells the same; `base_layers` unchanged | `make check-revb-changes`, topb-s5 (`frozen`) |
-| Equivalence, final netlist to RTL | proved | all three levels and revision B | `make equiv-final`, `make equiv-final-crop_engine_revb` |
-| Mutants caught, default draw | the limits' bars | slice 93%, dispatch 100%, top 100% | slice-s11, dispatch-s9, top-s5; draws at seeds 2 and 3 in "Verification" |
-| Sign-off | SIGNOFF PASS | PASS at every level and for revision B | slice-s11, dispatch-s9, top-s5, topb-s5, release-4 (first build of 1.1: release-3; release 1.0.1: release-2) |
+| Router violations | 0 | 0 at every level and in all four revisions | slice-r9, dispatch-r9, top-r15, topb-r6, topa1-r1, topb1-r1 |
+| Routed setup / hold (flow's extraction) | 0 ps or better | slice +16.2 / +5.2, dispatch +4.4 / +4.3, top A and A1 0.0 / +12.0, top B and B1 0.0 / +11.7 (the worst top path ends at a lockup latch that borrows time) | slice-r9, dispatch-r9, top-r15, topb-r6, topa1-r1, topb1-r1 |
+| Sign-off setup / hold | 0 ps or better | slice +19.8 / +4.2, dispatch +14.3 / +2.3, top A and B 0.0 / +10.7, A1 and B1 not recorded (sign-off not finished on the release 1.2 build) | slice-s13, dispatch-s11, top-s7, topb-s6, topa1-s1, topb1-s1 |
+| Port budgets, top alone, slow corner | A: 285 ps (the specification), B: fill 357 ps and result 393 ps; both constrained at 357 and 393 ps | result inputs A +7.90, B +9.24 ps; fill inputs A +12.97, B +13.48 ps; A1 and B1 as their bases | `make check-port-budgets` and the revisions' own targets on top-r15, topb-r6, topa1-r1, topb1-r1 |
+| Flat timing, all paths | 0 ps or better | setup 0.00 ps (SS, a lockup latch that borrows time; flop to flop +4.44 ps), hold +5.21 ps (FF), revision B the same | `make flat-timing` and the revisions' own targets |
+| Static IR drop | 1.5% per level, 3% together | slice 0.60%, dispatch 0.33%; top A 1.44% (2.04% together), top B 1.21%, A1 and B1 not recorded | slice-s13, dispatch-s11, top-s7, topb-s6, `make check-ir-split` |
+| Power at TT on the workload (estimate, typical SRAM model) | whole block at most 480 mW (goal) | release 1.2: slice 97.43 mW, dispatch 45.05 mW, whole block A 444.29 mW, B 444.35 mW, A1 and B1 not recorded; release 1.1: 97.67, 44.86 and 444.60 mW; release 1.0.1: 137.54, 77.53 and 636.85 mW | slice-s13, dispatch-s11, top-s7, topb-s6; release-4; release-2 |
+| Change order (B) | at most 2% of the top and dispatch cells added or moved; clock tree frozen; slices untouched | 0 added, moved, resized or removed; 543 top clock cells the same; `base_layers` unchanged | `make check-revb-changes`, topb-s6 (`frozen`) |
+| Spare cells | every register within 30 um of a complete group; about 1.5% of each level's cells | farthest register 25.1 um (slice), 21.7 um (dispatch), 26.5 um (top); 861, 693 and 1,725 cells, 1.55%, 1.65% and 5.37% of the cell area, 552 spare flops | `make check-floorplans` on slice-r9, dispatch-r9, top-r15; record "Spare cells" |
+| Macro clock lead | every macro path passing (the specification's window, derived again in release 1.2) | dispatch 39.2 to 50.2 ps (SS) in a window of -31.5 to 103.2 ps, 20.8 to 34.7 ps (FF) in 18.5 to 358.5 ps; slice 32.7 to 39.3 ps in -42.6 to 172.3 ps, 18.3 to 24.9 ps in 7.1 to 410.1 ps | `build/LEVEL/macro_lead/` of slice-r9, dispatch-r9 |
+| Change order (A1, B1) | no cell added, moved, resized or removed; clock tree and base layers frozen | 0, 0, 0, 0; 38 spare cells wired, the farthest 11.34 um from its pins; 126 nets changed; saturation test passes on both netlists and fails on the base | `make check-eco1-changes-crop_engine_eco1` (and B1), `make check-saturation-eco1` (and B1), topa1-s1, topb1-s1 (`frozen`); record "Metal revisions A1 and B1" |
+| Equivalence, final netlist to RTL | proved | all three levels and revision B against the RTL; A1 and B1 against the patched RTL | `make equiv-final`, `make equiv-final-crop_engine_revb`, `make equiv-final-crop_engine_eco1`, `make equiv-final-crop_engine_revb_eco1` |
+| Mutants caught, default draw | the limits' bars | slice, dispatch, top and the patched RTL of A1 and B1: the bars met | slice-s13, dispatch-s11, top-s7, the function checks of `crop_engine_eco1` (`--only lock,design,bench,coverage,mutants`); draws at seeds 2 and 3 in "Verification"; mutants of the saturation logic in "Verification" |
+| Sign-off | SIGNOFF PASS | PASS at every level and for revision B on the release 1.2 build, A1 and B1 not finished; release 1.1 released | slice-s13, dispatch-s11, top-s7, topb-s6, topa1-s1, topb1-s1; release-4 |
 
 ## Building and testing
 
 The test command is `make ci` (it is what `.ci/run` runs). It checks the
 locked limits, runs the model tests and the testbench, its coverage and the
-mutants through sign-off at every level, builds all three levels at full size
-from synthesis to GDS and revision B by its change order, proves each final
-netlist (revision B's too) equal to the RTL, runs the flat timing, four-state,
-scan shift, floorplan, target and early sign-off checks, and collects the
-hand-off views of both revisions. Revision B's flat timing, scan shift, port
-budgets and IR split run in `make signoff`. It ends with a line
-`N passed, N failed`.
+mutants through sign-off at every level and on the patched RTL of the metal
+revisions, builds all three levels at full size from synthesis to GDS,
+revision B by its change order and A1 and B1 by theirs, proves each final
+netlist equal to its RTL, runs the saturation tests, the flat timing,
+four-state, scan shift, floorplan and spare, target and early sign-off
+checks, and collects the hand-off views of all four revisions. The other
+revisions' flat timing, scan shift, port budgets and IR split run in `make
+signoff`. It ends with a line `N passed, N failed`.
 
 | Command | What it does |
 |---|---|
 | `make` | Synthesis and layout of every level to GDS, from the committed files |
 | `make ci` | The CI checks above, about 30 minutes on this machine |
-| `make -j2 signoff` | Everything, then a whole `signoff` run on each level and on revision B (partitions first, pinned at `SIGNOFF_JOBS` = 6 cores each) and the project's own checks for both revisions; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make -j2 signoff` | Everything, then a whole `signoff` run on each level and on revisions B, A1 and B1 (partitions first, then A and B, then A1 and B1, each pinned at `SIGNOFF_JOBS` = 6 cores) and the project's own checks for all four revisions; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make bench` | The twelve testbench runs in Verilator |
 | `make model`, `make golden` | The Murphi models (outside CI) and the golden vectors of the reference model |
-| `make handoff` | The hand-off views of both revisions under `build/handoff/revision_a` and `build/handoff/revision_b` |
+| `make handoff` | The hand-off views of all four revisions under `build/handoff/revision_a`, `revision_b`, `revision_a1` and `revision_b1` |
+| `make layout-crop_engine_eco1`, `make layout-crop_engine_revb_eco1` | Metal revisions A1 and B1: the change order on revision A's or B's routed top, its GDS, timing, the change's own paths, floorplan check and change count |
+| `make bench-eco1`, `make check-saturation-rtl`, `make check-saturation-eco1`, `make check-saturation-revb_eco1`, `make check-saturation-base-fails` | The patched testbench's twelve runs, and the saturation test on the patched RTL, on A1's and B1's counter logic and (failing, as it must) on the base |
 | `make layout-crop_engine_revb` | Revision B: the change order on revision A's routed top, its GDS, timing, picture, floorplan check and change count |
 | `make LEVEL-TARGET` | Single steps: `synth-LEVEL`, `layout-LEVEL`, `equiv-final-LEVEL`, `early-LEVEL`, `four-state-LEVEL`, `scan-shift-LEVEL`, `check-floorplan-LEVEL`, `flat-timing`, `check-targets`; for revision B `equiv-final-crop_engine_revb`, `scan-shift-crop_engine_revb`, `check-floorplan-crop_engine_revb`, `check-revb-changes`, `flat-timing-revb`, `check-port-budgets-revb`, `check-ir-split-revb` |
 
