@@ -56,7 +56,7 @@ signoff-ci:
 # with make -j2 the two partitions, and then the two revisions, are judged side
 # by side. The core count of each run is pinned. The own checks follow, for
 # revision A and then for revision B.
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 7
 # SIGNOFF_FLAGS=--release applies the release bars to every run
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS = $(LEVELS) crop_engine_revb $(ECO1_REVISIONS)

@@ -436,7 +436,8 @@ their run in the run table.
        and the other three are equivalent ("Verification", "Saturating error
        counters"). The patched bench passes all twelve runs, with 228 cycles
        to the first result and 49.00 cycles a box as on the base.
-       Its sign-off runs (``topa1-s1``, ``topb1-s1``) did not finish on the release 1.2 build.
+       In the sign-off runs of A1 and B1 (``topa1-s2``, ``topb1-s2``) the planted
+       fault failed the saturation test, as it must (check ``faults`` passed).
    * - 32
      - A 32-input AND in front of the counter's clock gate enable misses the
        clock at SS and needs about four times the spares within 30 um. The
@@ -463,7 +464,9 @@ their run in the run table.
        41.2 and 44.3 ps at FF. Enable setup slack is 51.3 and 123.2 ps at SS
        and enable hold 102.0 and 105.4 ps at FF. The count nets' slew is at
        most 135.0 ps (SS).
-       The sign-off runs of A1 and B1 (``topa1-s1``, ``topb1-s1``) did not finish on the release 1.2 build.
+       Sign-off of A1 and B1 (``topa1-s2``, ``topb1-s2``): SIGNOFF PASS, setup
+       0.0 ps at SS (a lockup latch that borrows time, as on the base) and hold
+       +10.8 and +10.7 ps at FF.
    * - 33
      - The slice's 10 um pin channels have no rows, so no spare can stand
        there, and the registers nearest the macros must be served from the

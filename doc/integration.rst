@@ -42,12 +42,12 @@ Revisions
      - the change order ``eco/eco1.tcl`` on revision A's routed top: spare
        cells wired as the saturating error counters, two tie cells' loads
        swapped, only the changed nets routed again
-     - configuration ``crop_engine_eco1``, sign-off not finished on the release 1.2 build (run ``topa1-s1``)
+     - ``signoff/crop_engine_eco1.toml``, SIGNOFF PASS (run ``topa1-s2``)
    * - B1
      - as B
      - 0x524F4932
      - the same change order on revision B's routed top
-     - configuration ``crop_engine_revb_eco1``, sign-off not finished on the release 1.2 build (run ``topb1-s1``)
+     - ``signoff/crop_engine_revb_eco1.toml``, SIGNOFF PASS (run ``topb1-s2``)
 
 The RTL, the netlist and the partitions are the same in A and B, and both are
 constrained by the same SDC, which carries the revised budgets. Revision B is

@@ -1319,7 +1319,8 @@ Seen to fail
   the saturation test catches it. The patch is a ``[[fault]]`` entry of both
   change configurations, ``crop_engine_eco1`` and ``crop_engine_revb_eco1``,
   and must fail this simulation in both.
-  Its sign-off runs (``topa1-s1``, ``topb1-s1``) did not finish on the release 1.2 build.
+  In both sign-off runs on the release 1.2 build (``topa1-s2``, ``topb1-s2``)
+  the ``faults`` check passed: with the patch applied, the saturation test failed.
 - Mutants in the saturation logic cannot be caught by the top-level bench,
   which never saturates a counter. Eighteen mutants of the patched counter
   were each run through ``check-saturation-rtl``, and fifteen fail it.

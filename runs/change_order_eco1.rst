@@ -56,7 +56,7 @@ Change count
 
 Sign-off's ``frozen`` check compares each metal revision's routed DEF with its
 base's (``[frozen]``: ports, clock tree, placement, base layers, outline) and
-passes in both runs (``topa1-s1``, ``topb1-s1``)::
+passes in both sign-off runs (``topa1-s2``, ``topb1-s2``)::
 
     PASS  frozen       5 of 5 items passed
 
@@ -93,7 +93,7 @@ in A1 and B1:
      - 135.0 / 62.8 ps
    * - Sign-off setup / hold
      - 0.0 / +10.7 ps (``top-s7``, ``topb-s6``)
-     - sign-off not finished on the release 1.2 build
+     - 0.0 / +10.8 ps (A1, ``topa1-s2``), 0.0 / +10.7 ps (B1, ``topb1-s2``)
 
 The enable gains one AND2 stage. The illegal counter's enable, whose event
 register lies farthest from its gate, keeps +51.3 ps at SS; the base's enable
@@ -113,6 +113,57 @@ Equivalence and tests
   it at cycle 11 (``check-saturation-base-fails``).
 - ``make bench-eco1``: the patched testbench, twelve runs, all pass (228
   cycles to the first result, 49.00 cycles per box).
+
+Sign-off
+--------
+
+On the release 1.2 build (layouts of ``f067513``) both configurations were
+judged whole, one beside the other at six cores each::
+
+    signoff run signoff/crop_engine_eco1.toml -j 6 --record --out build/signoff_crop_engine_eco1
+    signoff run signoff/crop_engine_revb_eco1.toml -j 6 --record --out build/signoff_crop_engine_revb_eco1
+
+Both ended in SIGNOFF PASS with 31 checks passed (antenna, rebuilt and record
+not applicable; the figures were written to ``runs/signoff.csv``), in about 88
+minutes each, 87 of them in DRC. Excerpt of ``topa1-s2``:
+
+.. code-block:: text
+
+    PASS  frozen       5 of 5 items passed, 242 s
+    PASS  slack        36 of 36 items passed, 359 s
+    PASS  equiv        6 of 6 items passed, 894 s
+    PASS  power        4 of 4 items passed, 1091 s
+    PASS  ir           2 of 2 items passed, 1574 s
+    PASS  mutants      2 of 2 items passed, 2938 s
+    PASS  drc          3 of 3 items passed, 5249 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 4 s
+    SIGNOFF PASS crop_engine_eco1: 31 passed; not applicable: antenna, rebuilt, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A1 (``topa1-s2``)
+     - B1 (``topb1-s2``)
+   * - Setup / hold
+     - 0.0 / +10.8 ps
+     - 0.0 / +10.7 ps
+   * - Power at TT, workload
+     - 444.30 mW (A: 444.29)
+     - 444.36 mW (B: 444.35)
+   * - Static drop, top alone / with a slice
+     - 1.44% / 2.04%
+     - 1.21% / 1.81%
+   * - Mutants, all / control
+     - 100% / 100%
+     - 100% / 100%
+   * - Planted fault (``drop_saturation``)
+     - caught
+     - caught
+
+The drop figures together come from ``make check-ir-split-crop_engine_eco1``
+and ``-crop_engine_revb_eco1`` on those runs.
 
 Not checked
 -----------

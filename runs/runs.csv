@@ -139,3 +139,5 @@ slice-s13,level_slice,signoff,19.8,0,4.2,,0,7978,f067513
 dispatch-s11,dispatch_reorder,signoff,14.3,0,2.3,,0,6085,f067513
 top-s7,crop_engine,signoff,0.0,0,10.7,,0,6114,f067513
 topb-s6,crop_engine_revb,signoff,0.0,0,10.7,,0,6114,f067513
+topa1-s2,crop_engine_eco1,signoff,0.0,0,10.8,,0,6114,f067513
+topb1-s2,crop_engine_revb_eco1,signoff,0.0,0,10.7,,0,6114,f067513

@@ -21,15 +21,12 @@ and B1 `ILLEGAL_COUNT` and `FILL_ERROR_COUNT` saturate at 0xFFFFFFFF and `ID`
 reads 0x524F4932 (record "Metal revisions A1 and B1: the change order"). The
 layouts are those of `f067513`; later commits change checks, testbench file
 lists, records and documents, not the layouts. On that build `signoff` gave
-SIGNOFF PASS for both partitions and both base revisions (runs slice-s13,
-dispatch-s11, top-s7, topb-s6, recorded in `runs/signoff.csv`), and every own
-check passed for all four revisions. The sign-off runs of A1 and B1
-(topa1-s1, topb1-s1) had passed every check that had finished (frozen,
-design, equivalence, slack, corners, electrical, power, IR drop, gate
-simulation and others) but had not finished (DRC, mutants and the planted
-fault still running) when this commit was made, so their verdict and figures
-are not recorded. The release run (a fresh clone with `build/` empty) has
-not been made, so release 1.1 is still the latest release.
+SIGNOFF PASS for both partitions, both base revisions and both metal
+revisions (runs slice-s13, dispatch-s11, top-s7, topb-s6, topa1-s2,
+topb1-s2, all recorded in `runs/signoff.csv`), and every own check passed
+for all four revisions. The release run (a fresh clone with `build/` empty)
+had not been made when this commit was made, so release 1.1 is still the
+latest release.
 
 **Release 1.1** is commit `ab20a01` (RTL `8a9441f`): `make -j2 signoff
 SIGNOFF_FLAGS=--release` on a fresh clone of it, with `build/` empty, gave
@@ -46,15 +43,14 @@ signoff` rebuilds and judges it.
   SIGNOFF PASS on the release 1.2 build: A (result stream on the east edge)
   and B (on the north edge, a change order on A); A1 and B1 (the saturating
   error counters and `ID` 0x524F4932, a change order on A and on B that wires
-  38 spare cells and adds, moves, resizes or removes none) pass every own
-  check; every register
+  38 spare cells and adds, moves, resizes or removes none) give SIGNOFF PASS
+  with the planted fault caught, and pass every own check; every register
   lies within 30 um of a complete spare group at every level; the change's
   final netlists prove equal to the patched RTL, and a saturation simulation
-  of their counter logic passes; the power goal of 480 mW is met in A and B; the macro clock lead target is derived again from the paths that
+  of their counter logic passes; the power goal of 480 mW is met in all four revisions; the macro clock lead target is derived again from the paths that
   it serves, and every build meets it; hand-off views of all four revisions
   (`make handoff`, "Integration").
-- **Open:** the whole sign-off runs of A1 and B1 and their records, then
-  release 1.2's release run on a fresh clone; the spares exceed the
+- **Open:** release 1.2's release run on a fresh clone; the spares exceed the
   plan's 1.5% of each level's cells by count (by area 1.55%, 1.65% and
   5.37%); the settings and status copies (about 0.6 mW) and the slices' small
   register groups (0.12 mW a slice) are clocked without a load change and not
@@ -89,18 +85,18 @@ Where a figure is the same for several revisions of the top, one value is given.
 | M7 reservation | a third of the tracks | 3,095 of 9,255 tracks blocked, left open in the abstract | top-r12, `make check-floorplans` |
 | Router violations | 0 | 0 at every level and in all four revisions | slice-r9, dispatch-r9, top-r15, topb-r6, topa1-r1, topb1-r1 |
 | Routed setup / hold (flow's extraction) | 0 ps or better | slice +16.2 / +5.2, dispatch +4.4 / +4.3, top A and A1 0.0 / +12.0, top B and B1 0.0 / +11.7 (the worst top path ends at a lockup latch that borrows time) | slice-r9, dispatch-r9, top-r15, topb-r6, topa1-r1, topb1-r1 |
-| Sign-off setup / hold | 0 ps or better | slice +19.8 / +4.2, dispatch +14.3 / +2.3, top A and B 0.0 / +10.7, A1 and B1 not recorded (sign-off not finished on the release 1.2 build) | slice-s13, dispatch-s11, top-s7, topb-s6, topa1-s1, topb1-s1 |
+| Sign-off setup / hold | 0 ps or better | slice +19.8 / +4.2, dispatch +14.3 / +2.3, top A and B 0.0 / +10.7, A1 0.0 / +10.8, B1 0.0 / +10.7 | slice-s13, dispatch-s11, top-s7, topb-s6, topa1-s2, topb1-s2 |
 | Port budgets, top alone, slow corner | A: 285 ps (the specification), B: fill 357 ps and result 393 ps; both constrained at 357 and 393 ps | result inputs A +7.90, B +9.24 ps; fill inputs A +12.97, B +13.48 ps; A1 and B1 as their bases | `make check-port-budgets` and the revisions' own targets on top-r15, topb-r6, topa1-r1, topb1-r1 |
 | Flat timing, all paths | 0 ps or better | setup 0.00 ps (SS, a lockup latch that borrows time; flop to flop +4.44 ps), hold +5.21 ps (FF), revision B the same | `make flat-timing` and the revisions' own targets |
-| Static IR drop | 1.5% per level, 3% together | slice 0.60%, dispatch 0.33%; top A 1.44% (2.04% together), top B 1.21%, A1 and B1 not recorded | slice-s13, dispatch-s11, top-s7, topb-s6, `make check-ir-split` |
-| Power at TT on the workload (estimate, typical SRAM model) | whole block at most 480 mW (goal) | release 1.2: slice 97.43 mW, dispatch 45.05 mW, whole block A 444.29 mW, B 444.35 mW, A1 and B1 not recorded; release 1.1: 97.67, 44.86 and 444.60 mW; release 1.0.1: 137.54, 77.53 and 636.85 mW | slice-s13, dispatch-s11, top-s7, topb-s6; release-4; release-2 |
+| Static IR drop | 1.5% per level, 3% together | slice 0.60%, dispatch 0.33%; top A and A1 1.44% (2.04% together), top B and B1 1.21% (1.81% together) | slice-s13, dispatch-s11, top-s7, topb-s6, topa1-s2, topb1-s2, `make check-ir-split` and the revisions' own targets |
+| Power at TT on the workload (estimate, typical SRAM model) | whole block at most 480 mW (goal) | release 1.2: slice 97.43 mW, dispatch 45.05 mW, whole block A 444.29 mW, B 444.35 mW, A1 444.30 mW, B1 444.36 mW; release 1.1: 97.67, 44.86 and 444.60 mW; release 1.0.1: 137.54, 77.53 and 636.85 mW | slice-s13, dispatch-s11, top-s7, topb-s6, topa1-s2, topb1-s2; release-4; release-2 |
 | Change order (B) | at most 2% of the top and dispatch cells added or moved; clock tree frozen; slices untouched | 0 added, moved, resized or removed; 543 top clock cells the same; `base_layers` unchanged | `make check-revb-changes`, topb-s6 (`frozen`) |
 | Spare cells | every register within 30 um of a complete group; about 1.5% of each level's cells | farthest register 25.1 um (slice), 21.7 um (dispatch), 26.5 um (top); 861, 693 and 1,725 cells, 1.55%, 1.65% and 5.37% of the cell area, 552 spare flops | `make check-floorplans` on slice-r9, dispatch-r9, top-r15; record "Spare cells" |
 | Macro clock lead | every macro path passing (the specification's window, derived again in release 1.2) | dispatch 39.2 to 50.2 ps (SS) in a window of -31.5 to 103.2 ps, 20.8 to 34.7 ps (FF) in 18.5 to 358.5 ps; slice 32.7 to 39.3 ps in -42.6 to 172.3 ps, 18.3 to 24.9 ps in 7.1 to 410.1 ps | `build/LEVEL/macro_lead/` of slice-r9, dispatch-r9 |
-| Change order (A1, B1) | no cell added, moved, resized or removed; clock tree and base layers frozen | 0, 0, 0, 0; 38 spare cells wired, the farthest 11.34 um from its pins; 126 nets changed; saturation test passes on both netlists and fails on the base | `make check-eco1-changes-crop_engine_eco1` (and B1), `make check-saturation-eco1` (and B1), topa1-s1, topb1-s1 (`frozen`); record "Metal revisions A1 and B1" |
+| Change order (A1, B1) | no cell added, moved, resized or removed; clock tree and base layers frozen | 0, 0, 0, 0; 38 spare cells wired, the farthest 11.34 um from its pins; 126 nets changed; saturation test passes on both netlists and fails on the base | `make check-eco1-changes-crop_engine_eco1` (and B1), `make check-saturation-eco1` (and B1), topa1-s2, topb1-s2 (`frozen`, `faults`); record "Metal revisions A1 and B1" |
 | Equivalence, final netlist to RTL | proved | all three levels and revision B against the RTL; A1 and B1 against the patched RTL | `make equiv-final`, `make equiv-final-crop_engine_revb`, `make equiv-final-crop_engine_eco1`, `make equiv-final-crop_engine_revb_eco1` |
 | Mutants caught, default draw | the limits' bars | slice, dispatch, top and the patched RTL of A1 and B1: the bars met | slice-s13, dispatch-s11, top-s7, the function checks of `crop_engine_eco1` (`--only lock,design,bench,coverage,mutants`); draws at seeds 2 and 3 in "Verification"; mutants of the saturation logic in "Verification" |
-| Sign-off | SIGNOFF PASS | PASS at every level and for revision B on the release 1.2 build, A1 and B1 not finished; release 1.1 released | slice-s13, dispatch-s11, top-s7, topb-s6, topa1-s1, topb1-s1; release-4 |
+| Sign-off | SIGNOFF PASS | PASS at every level and for revisions B, A1 and B1 on the release 1.2 build; release 1.1 released | slice-s13, dispatch-s11, top-s7, topb-s6, topa1-s2, topb1-s2; release-4 |
 
 ## Building and testing
 
@@ -119,7 +115,7 @@ signoff`. It ends with a line `N passed, N failed`.
 |---|---|
 | `make` | Synthesis and layout of every level to GDS, from the committed files |
 | `make ci` | The CI checks above, about 30 minutes on this machine |
-| `make -j2 signoff` | Everything, then a whole `signoff` run on each level and on revisions B, A1 and B1 (partitions first, then A and B, then A1 and B1, each pinned at `SIGNOFF_JOBS` = 6 cores) and the project's own checks for all four revisions; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make -j2 signoff` | Everything, then a whole `signoff` run on each level and on revisions B, A1 and B1 (partitions first, then A and B, then A1 and B1, each pinned at `SIGNOFF_JOBS` = 7 cores, 14 with two side by side) and the project's own checks for all four revisions; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make bench` | The twelve testbench runs in Verilator |
 | `make model`, `make golden` | The Murphi models (outside CI) and the golden vectors of the reference model |
 | `make handoff` | The hand-off views of all four revisions under `build/handoff/revision_a`, `revision_b`, `revision_a1` and `revision_b1` |
