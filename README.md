@@ -114,7 +114,7 @@ signoff`. It ends with a line `N passed, N failed`.
 | Command | What it does |
 |---|---|
 | `make` | Synthesis and layout of every level to GDS, from the committed files |
-| `make ci` | The CI checks above, about 30 minutes on this machine |
+| `make ci` | The CI checks above, about 65 minutes on this machine (the CI of `215215a` took 3,860 s) |
 | `make -j2 signoff` | Everything, then a whole `signoff` run on each level and on revisions B, A1 and B1 (partitions first, then A and B, then A1 and B1, each pinned at `SIGNOFF_JOBS` = 7 cores, 14 with two side by side) and the project's own checks for all four revisions; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make bench` | The twelve testbench runs in Verilator |
 | `make model`, `make golden` | The Murphi models (outside CI) and the golden vectors of the reference model |
