@@ -73,7 +73,9 @@ signoff: signoff-crop_engine_eco1 signoff-crop_engine_revb_eco1
 signoff-level_slice signoff-dispatch_reorder: all
 signoff-crop_engine: all signoff-level_slice signoff-dispatch_reorder
 signoff-crop_engine_revb: all layout-crop_engine_revb signoff-level_slice signoff-dispatch_reorder
-signoff-crop_engine_eco1 signoff-crop_engine_revb_eco1: all signoff-crop_engine signoff-crop_engine_revb eco1-source
+# Their configurations read the patched RTL's synthesis as files.synth.
+signoff-crop_engine_eco1 signoff-crop_engine_revb_eco1: all signoff-crop_engine signoff-crop_engine_revb eco1-source \
+    build/crop_engine_eco1/synth.v
 
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_$*
