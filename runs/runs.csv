@@ -141,3 +141,9 @@ top-s7,crop_engine,signoff,0.0,0,10.7,,0,6114,f067513
 topb-s6,crop_engine_revb,signoff,0.0,0,10.7,,0,6114,f067513
 topa1-s2,crop_engine_eco1,signoff,0.0,0,10.8,,0,6114,f067513
 topb1-s2,crop_engine_revb_eco1,signoff,0.0,0,10.7,,0,6114,f067513
+release-5,level_slice,signoff,19.8,0,4.2,,0,7978,0a2055e
+release-5,dispatch_reorder,signoff,14.3,0,2.3,,0,6085,0a2055e
+release-5,crop_engine,signoff,0.0,0,10.7,,0,6114,0a2055e
+release-5,crop_engine_revb,signoff,0.0,0,10.7,,0,6114,0a2055e
+release-5,crop_engine_eco1,signoff,0.0,0,10.8,,0,6114,0a2055e
+release-5,crop_engine_revb_eco1,signoff,0.0,0,10.7,,0,6114,0a2055e

@@ -24,9 +24,14 @@ lists, records and documents, not the layouts. On that build `signoff` gave
 SIGNOFF PASS for both partitions, both base revisions and both metal
 revisions (runs slice-s13, dispatch-s11, top-s7, topb-s6, topa1-s2,
 topb1-s2, all recorded in `runs/signoff.csv`), and every own check passed
-for all four revisions. The release run (a fresh clone with `build/` empty)
-had not been made when this commit was made, so release 1.1 is still the
-latest release.
+for all four revisions. The first release run of release 1.2 (release-5, a
+fresh clone of `0a2055e` with `build/` empty, `--release`) gave the same GDS
+bytes and SIGNOFF PASS for both partitions and both base revisions, but
+failed A1 and B1 in size, equiv, gatesim and record: no make rule built the
+patched RTL's synthesis that their configurations read, which only an empty
+`build/` showed (record "Release 1.2"). `21e0a5b` adds the rule's
+prerequisite. The release run is to be made again, so release 1.1 is still
+the latest release.
 
 **Release 1.1** is commit `ab20a01` (RTL `8a9441f`): `make -j2 signoff
 SIGNOFF_FLAGS=--release` on a fresh clone of it, with `build/` empty, gave
@@ -50,7 +55,10 @@ signoff` rebuilds and judges it.
   of their counter logic passes; the power goal of 480 mW is met in all four revisions; the macro clock lead target is derived again from the paths that
   it serves, and every build meets it; hand-off views of all four revisions
   (`make handoff`, "Integration").
-- **Open:** release 1.2's release run on a fresh clone; the spares exceed the
+- **Open:** release 1.2's release run on a fresh clone (release-5 failed
+  as above, about four hours a run); the flat timing and port budget targets
+  of each revision share their corner folders, so under `make -j2` one may
+  read a folder that the other rewrites (no run has failed from it); the spares exceed the
   plan's 1.5% of each level's cells by count (by area 1.55%, 1.65% and
   5.37%); the settings and status copies (about 0.6 mW) and the slices' small
   register groups (0.12 mW a slice) are clocked without a load change and not
@@ -96,7 +104,7 @@ Where a figure is the same for several revisions of the top, one value is given.
 | Change order (A1, B1) | no cell added, moved, resized or removed; clock tree and base layers frozen | 0, 0, 0, 0; 38 spare cells wired, the farthest 11.34 um from its pins; 126 nets changed; saturation test passes on both netlists and fails on the base | `make check-eco1-changes-crop_engine_eco1` (and B1), `make check-saturation-eco1` (and B1), topa1-s2, topb1-s2 (`frozen`, `faults`); record "Metal revisions A1 and B1" |
 | Equivalence, final netlist to RTL | proved | all three levels and revision B against the RTL; A1 and B1 against the patched RTL | `make equiv-final`, `make equiv-final-crop_engine_revb`, `make equiv-final-crop_engine_eco1`, `make equiv-final-crop_engine_revb_eco1` |
 | Mutants caught, default draw | the limits' bars | slice, dispatch, top and the patched RTL of A1 and B1: the bars met | slice-s13, dispatch-s11, top-s7, the function checks of `crop_engine_eco1` (`--only lock,design,bench,coverage,mutants`); draws at seeds 2 and 3 in "Verification"; mutants of the saturation logic in "Verification" |
-| Sign-off | SIGNOFF PASS | PASS at every level and for revisions B, A1 and B1 on the release 1.2 build; release 1.1 released | slice-s13, dispatch-s11, top-s7, topb-s6, topa1-s2, topb1-s2; release-4 |
+| Sign-off | SIGNOFF PASS | PASS at every level and for revisions B, A1 and B1 on the release 1.2 build; release run release-5 PASS for both partitions, A and B, FAIL for A1 and B1 (a make rule, since fixed); release 1.1 released | slice-s13, dispatch-s11, top-s7, topb-s6, topa1-s2, topb1-s2; release-5; release-4 |
 
 ## Building and testing
 
