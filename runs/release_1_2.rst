@@ -149,7 +149,7 @@ Still open
   about four hours on this machine (release-5 took 215 minutes up to the
   sign-off of A1 and B1), most of it in the DRC windows of the four tops.
 - The corner folders that the flat timing and port budget targets both write
-  targets (above).
+  (above).
 - The spares exceed the plan's "about 1.5%" of each level's cells by count:
   2.09% (slice), 2.66% (dispatch) and 9.67% (top, with its field); by area
   1.55%, 1.65% and 5.37%.
